@@ -1,0 +1,430 @@
+=====================================
+Downhaul-CWP block specification
+=====================================
+
+1 Design
+========
+
+The block (``cwp``) is the downstream low-latency dual-queue scheduler and
+codeword packer of a DOCSIS 4.0 CCAP line card. Each block serves two service
+groups of four OFDM channels. It caches head-of-queue descriptors from the queue
+manager, picks at each codeword boundary of each channel the profile to pack,
+picks the flow and queue within that profile, applies the DualQ marking, fetches
+the frame from the packet buffer and packs it, with its CRC-32, into a
+per-channel ring that the PHY reads.
+
+The block is one flat level in ASAP7 with two clocks, ``core_clk`` at 900 MHz and
+``cfg_clk`` at 200 MHz, and twenty 256x64 single-port SRAMs.
+
+.. table:: Units, in data-flow order
+
+   ============  ==============================================================  ==========
+   Unit          Function                                                        SRAMs
+   ============  ==============================================================  ==========
+   dl_ingress    pin register, descriptor FIFO, cache slot write, counts          none
+   dcache        two descriptors per queue for 1,024 queues                      8 x 256x64
+   qstate        per-queue PI state and probabilities                            4 x 256x64
+   sched         profile pick per codeword, flow and queue pick per frame        none
+   mark          sojourn, step mark, probability compare, mark or drop           none
+   pi_sweep      queue-state clear pass, background PI update                    none
+   pack          payload fetch, ECN rewrite, CRC-32, alignment, codeword split   none
+   ring          eight channel rings, write buffers, PHY read port               8 x 256x64
+   csr           register port (cfg_clk), configuration registers (core_clk)     none
+   ============  ==============================================================  ==========
+
+2 Parameters and numbering
+==========================
+
+.. table:: Parameters
+
+   ==============  =======  ==================================================
+   Name            Value    Meaning
+   ==============  =======  ==================================================
+   CHANNELS        8        OFDM channels, two service groups of four
+   PROFILES        4        profiles per channel, accepted range 2 to 6
+   ASFS            512      aggregate service flows
+   QUEUES          1,024    two queues per ASF
+   CW_BYTES        1,776    payload bytes of a full-length codeword
+   CW_WORDS        222      payload words of a codeword
+   RING_WORDS      256      words of one channel ring
+   ==============  =======  ==================================================
+
+A queue number ``q`` is ``{asf[8:0], ll}``. Bit 0 is 1 for the low-latency queue
+and 0 for the classic queue of the ASF. ASF ``a`` is carried on channel
+``a[8:6]``, so every channel owns 64 ASFs, and ``a[5:0]`` is its flow index within
+the channel. Channels 0 to 3 form service group 0 and channels 4 to 7 service
+group 1. Each ASF is bound to one profile of its channel by its BIND register.
+
+Bytes are numbered from 0 within a 64-bit word, and byte ``i`` occupies bits
+``8i+7`` to ``8i``. The byte stream of a frame, a codeword or a ring therefore
+runs from bit 0 of a word upward, and then to the next word.
+
+3 Clocks, resets and modes
+==========================
+
+.. table:: Clocks and modes
+
+   ============  ==================================================================
+   Name          Definition
+   ============  ==================================================================
+   core_clk      1.111 ns (900 MHz), all ports except ``csr_*``
+   cfg_clk       5.0 ns (200 MHz), asynchronous to core_clk, ``csr_*`` only
+   func          ``scan_en`` = 0 and ``scan_mode`` = 0
+   shift         ``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 10 ns
+   ============  ==================================================================
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each passes a
+two-flop synchronizer in its own domain, and every functional flop uses a
+synchronous reset. Each unit registers its reset once more where it enters. In
+scan mode the synchronizer outputs are held inactive.
+
+3.1 Core reset
+--------------
+
+A core reset acts on the core_clk domain alone. It clears every core_clk flop,
+the configuration registers included, and the descriptor cache, the rings and
+the frame contexts are then empty. When the synchronized reset is released, a
+clear pass writes zero to every queue-state word, 256 cycles with the four banks
+in parallel. Until the clear pass ends every port is closed:
+
+* ``dl_ready`` is low, and ``dl_resync`` and ``dl_pop_valid`` are low,
+* no payload request is issued,
+* a PHY read returns ``phy_rd_valid`` low,
+* a register access is refused with ``csr_error`` set.
+
+After the clear pass the register port accepts accesses, but traffic waits for
+software. When CTRL.ENABLE is set, the block asserts ``dl_resync`` for exactly
+one cycle, and ``dl_ready`` may rise no earlier than the fourth cycle after the
+resync cycle. Resync cancels any transfer that the queue manager was holding on
+the link, and the queue manager then restarts each queue from its oldest
+unpopped descriptor. Frames that were in the packer or in a ring at the reset
+are lost. A frame that was popped and not yet read by the PHY is not sent again,
+and a frame that was partly read and not popped is sent again in full.
+
+No payload request is issued until CTRL.ENABLE is set, which is at least 256
+cycles after reset, longer than the payload return limit of 128 cycles
+(section 9.1). A payload return that arrives with no request outstanding is
+discarded and counted in STRAY_RETURNS.
+
+3.2 Register-port reset
+-----------------------
+
+A cfg reset clears only the register port and its handshake. ``csr_ack`` falls,
+the core side returns to idle from any handshake phase, and the configuration
+registers keep their values. A write that is in progress when the cfg reset
+arrives either takes effect or does not. Traffic is not disturbed.
+
+4 Descriptor link
+=================
+
+Head-of-queue descriptors arrive on a valid/ready link. A transfer takes place
+in each cycle in which both ``dl_valid`` and ``dl_ready`` are high. ``dl_ready`` is
+driven from a register and follows the free space of an eight-entry descriptor
+FIFO behind the pin register, so a descriptor stalled by a bank conflict never
+stops the link.
+
+.. table:: Descriptor format (``dl_desc``, also the descriptor-cache word)
+
+   =======  ==============  ============================================================
+   Bits     Field           Meaning
+   =======  ==============  ============================================================
+   25:0     ptr             payload address in the packet buffer, in 64-bit words
+   36:26    len             frame length in bytes without CRC, 1 to 2,047
+   52:37    enq_time        ``ts_time`` when the frame was enqueued
+   59:53    ecn_offset      byte offset of the IPv4 TOS byte in the frame (bit 0 is taken as 1)
+   60       ecn_capable     1 if the frame may be marked CE, 0 if it must be dropped instead
+   63:61    reserved        ignored
+   =======  ==============  ============================================================
+
+The queue manager may hold at most two unpopped descriptors for each queue. A
+descriptor counts as unpopped from its transfer until its pop. A descriptor that
+arrives for a queue whose two cache slots are both occupied, or whose length is
+zero, is discarded and counted in LINK_ERRORS.
+
+Each descriptor is popped exactly once. A frame is popped when its last byte,
+CRC included, has been written to its ring, or when it is dropped. The pops of
+one queue leave in the order in which that queue's frames were picked, so a
+dropped frame is never popped ahead of an earlier frame of its queue. A pop
+carries the queue number and a drop flag. There is no backpressure on pops, and
+at most one pop leaves in a cycle.
+
+5 Descriptor cache and queue state
+==================================
+
+The descriptor cache holds two slots per queue. Queue ``q`` uses bank ``q[2:0]``
+at address ``{q[9:3], slot}``. For each queue the block keeps, in flops, the
+count of cached and unpicked descriptors (0 to 2) and the head slot. A new
+descriptor is written to slot ``head + count`` (modulo 2), and a pick takes the
+head slot. The pick updates the count and the head in the same cycle, so a queue
+is never picked more often than it holds descriptors.
+
+The queue-state memory holds one word per queue in bank ``q[1:0]`` at address
+``q[9:2]``. The PI sweep is its only writer, apart from the clear pass, and
+decisions only read it.
+
+.. table:: Queue-state words
+
+   =======  =====================  ===================================================
+   Bits     Classic queue (ll=0)   Low-latency queue (ll=1)
+   =======  =====================  ===================================================
+   15:0     p_classic              p_coupled
+   31:16    p_base (p')            zero
+   47:32    previous delay         zero
+   63:48    zero                   zero
+   =======  =====================  ===================================================
+
+Probabilities are 16-bit fractions, and 0xFFFF stands for one.
+
+Each bank is single-ported. When requests meet on one bank in a cycle the
+decision pipeline is served first, then the descriptor FIFO (descriptor cache)
+or the PI sweep (queue state), then the sweep's descriptor read and the
+register-port read of QSTATE_SEL. A request that loses waits for a later cycle.
+
+6 Scheduler
+===========
+
+6.1 Backlog
+-----------
+
+A queue is eligible when its count is not zero. Profile ``p`` of channel ``c``
+holds low-latency backlog when an eligible low-latency queue of an ASF on ``c``
+is bound to ``p``, or when the frame context of ``(c, p)`` holds an unfinished
+low-latency frame. Classic backlog is defined alike. An unfinished frame is one
+that was split at a codeword boundary.
+
+6.2 Profile pick
+----------------
+
+At the start of each codeword of channel ``c`` the scheduler picks its profile.
+Let ``L`` be the set of profiles with low-latency backlog and ``A`` the set with
+any backlog. When ``A`` is empty no codeword is opened until backlog appears.
+
+* When ``L`` is not empty, and either ``L`` equals ``A`` or the channel's profile
+  credit is above zero, a profile is picked from ``L``. The credit is then
+  decremented if ``L`` differs from ``A``.
+* Otherwise a profile is picked from ``A`` minus ``L``, and the credit is loaded
+  with LL_WEIGHT.
+
+Each pick is round-robin: the first profile of the candidate set after the
+channel's last picked profile, in cyclic order. The credit resets to zero.
+
+6.3 Frame pick
+--------------
+
+Within the codeword of profile ``p`` the frames are picked one at a time. If the
+frame context of ``(c, p)`` holds an unfinished frame, the codeword begins with
+its remainder and no pick is made for it. Otherwise let ``LQ`` be the eligible
+low-latency queues of ASFs on ``c`` bound to ``p``, and ``CQ`` the eligible
+classic ones.
+
+* When ``LQ`` is not empty, and either ``CQ`` is empty or the flow credit of
+  ``(c, p)`` is above zero, a low-latency queue is picked. The credit is then
+  decremented if ``CQ`` is not empty.
+* Otherwise, when ``CQ`` is not empty, a classic queue is picked and the flow
+  credit is loaded with LL_WEIGHT.
+* Otherwise no frame is picked, and the codeword is closed with fill (section
+  9.4).
+
+Queues are picked round-robin by flow index: the first eligible flow after the
+last picked flow of the same class in ``(c, p)``, in cyclic order. The credits
+and pointers reset to zero. LL_WEIGHT of zero gives classic traffic precedence.
+
+6.4 Decision loop
+-----------------
+
+A frame's fill update takes place when the packer takes the frame into the frame
+context of its channel, which frees the channel's next-frame slot. The scheduler
+then picks the next frame of the same codeword. From a frame's fill update to
+the mark or drop decision for the next frame of the same codeword the block
+takes at most 8 cycles when no other channel competes, so 64-byte frames pack
+back to back. A dropped frame also passes the next-frame slot, so that its pop
+keeps its place. LOOP_MAX records the longest such interval seen.
+
+7 Marking
+=========
+
+7.1 Sojourn and step mark
+-------------------------
+
+The sojourn of the head frame is ``(ts_time - enq_time) mod 65536`` at the
+decision, in units of 1.5625 us (``ts_time`` carries bits 19 to 4 of the chip's
+10.24 MHz DOCSIS timestamp). A low-latency frame meets the step mark when its
+sojourn is at least STEP_THRESH.
+
+7.2 Random numbers
+------------------
+
+The random source is a 32-bit linear-feedback shift register with state ``s``.
+One shift is ``s <= {s[30:0], s[31] ^ s[21] ^ s[1] ^ s[0]}``. Each decision uses
+``r = s[15:0]`` and then advances the register by exactly sixteen shifts, so the
+values of consecutive decisions share no bits. Every decision advances it,
+whatever its class and probability. The state resets to 0x6A09_E667, a write to
+LFSR loads it, and a write of zero is refused.
+
+7.3 Decision
+------------
+
+A probability ``p`` fires when ``p`` is 0xFFFF or ``r < p``.
+
+* A low-latency frame fires when it meets the step mark or when ``p_coupled``
+  from its queue-state word fires.
+* A classic frame fires when ``p_classic`` from its queue-state word fires.
+
+A frame that fires is marked if it is ECN-capable and dropped otherwise. Marked
+frames count in MARKS and dropped frames in DROPS.
+
+8 PI sweep
+==========
+
+Once the block is enabled and SWEEP_GAP is not zero, the sweep updates one ASF
+every SWEEP_GAP cycles, in ASF order 0 to 511 and round again. If an update is
+still in progress when the gap expires, the next starts as soon as it ends. For
+ASF ``a`` with classic queue ``qc`` and low-latency queue ``ql``:
+
+.. code-block:: text
+
+   delay     = (count[qc] != 0) ? (ts_time - enq_time of qc's head) mod 65536 : 0
+   e_target  = delay - PI_TARGET                         signed
+   e_change  = delay - previous delay                    signed
+   step      = (ALPHA * e_target + BETA * e_change) >>> 4  arithmetic shift
+   p_base    = clamp(p_base + step, 0, 65535)
+   p_classic = (p_base * p_base) >> 16
+   p_coupled = min((COUPLING * p_base) >> 4, 65535)
+
+The sweep writes the classic word with ``p_classic``, ``p_base`` and ``delay`` as
+the new previous delay, and the low-latency word with ``p_coupled``. The two words
+lie in different banks. The head descriptor is read from the descriptor cache at
+the lowest priority, and the count and head are taken when the read is made.
+
+9 Packer
+========
+
+9.1 Packet buffer port
+----------------------
+
+The packer fetches payload in bursts of one to eight words. A request carries
+the word address in ``pb_req_addr`` and the word count minus one in
+``pb_req_words``, and at most one request leaves in a cycle. The packet buffer
+returns the words of each request in order, requests in the order issued, with
+no backpressure, and possibly with idle cycles between words. The last word of a
+request returns within 128 cycles of the request. A frame of ``len`` bytes
+occupies ``ceil(len / 8)`` words from ``ptr``, and bytes beyond ``len`` in its last
+word are ignored.
+
+9.2 Frame rewrite and CRC
+-------------------------
+
+When a frame is marked, bits 1:0 of the TOS byte at ``ecn_offset`` (bit 0 taken
+as 1) are set to 11 (CE), and the IPv4 header checksum, whose high byte is at
+``ecn_offset + 9`` and low byte at ``ecn_offset + 10``, is updated incrementally as
+``HC' = ~(~HC + d)`` in ones' complement arithmetic, where ``d`` is 3 minus the old
+ECN value. A byte position beyond the frame's length is left alone.
+
+The CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial value
+0xFFFFFFFF, final complement) is computed over the frame as sent, and its four
+bytes follow the frame, least significant byte first.
+
+9.3 Byte streams and codewords
+------------------------------
+
+Each profile of a channel is its own byte stream: the frames picked for it, each
+followed by its CRC, back to back with no gap. The stream is cut into codewords
+of 1,776 bytes (222 words). A frame that reaches the end of a codeword resumes
+in the channel's next codeword of the same profile, however many codewords of
+other profiles come between.
+
+The first-frame pointer of a codeword is the byte offset within the codeword
+of the first frame that starts in it, or 0x7FF when no frame starts in it.
+
+9.4 Fill
+--------
+
+When the frame pick finds no eligible queue for the codeword's profile, the
+rest of the codeword is filled with bytes of 0xFF and the codeword is closed.
+Fill only ever follows the end of a frame and its CRC, so the next codeword of
+that profile starts with a new frame.
+
+9.5 Bursts and contexts
+-----------------------
+
+The packer keeps one frame context for each channel and profile (descriptor
+fields, bytes done, CRC state, carried bytes and codeword position) and one
+next-frame slot for each channel. It works in bursts of up to eight words, each
+for one channel whose ring and write buffer have room for all of it, and keeps
+at most 64 payload words outstanding. Payload returns cannot be stalled, so
+every stage after the return accepts a word in every cycle.
+
+10 Rings and PHY read port
+==========================
+
+Each channel has a ring of 256 words in its own SRAM and a write buffer of one
+burst. A codeword becomes readable when its last word has been written to the
+ring, so a ring holds at most one readable codeword and part of the next. The
+write buffer drains in cycles in which the PHY does not read that ring.
+
+The PHY reads one word per request. A request in cycle ``n`` on ``phy_rd_req``
+with ``phy_rd_chan`` is answered in cycle ``n + 5``. When the channel has a
+readable word, ``phy_rd_valid`` is high with the next word of the oldest readable
+codeword in ``phy_rd_data``. On the first word of a codeword ``phy_rd_first`` is
+high and ``phy_rd_profile`` and ``phy_rd_ffp`` carry the codeword's profile and
+first-frame pointer, and they are zero on other words. When the channel has no
+readable word, ``phy_rd_valid`` is low and the other outputs are zero.
+
+The PHY reads any one ring at most every other cycle. A second request for the
+same channel in the next cycle is answered with ``phy_rd_valid`` low and does not
+advance the ring. A PHY read always wins its ring's port.
+
+11 Register port
+================
+
+11.1 Handshake
+--------------
+
+The register port is a four-phase request/acknowledge port on cfg_clk. The
+requester drives ``csr_addr``, ``csr_write`` and ``csr_wdata`` and raises ``csr_req``,
+and holds them until ``csr_ack`` is high. The block raises ``csr_ack`` with
+``csr_rdata`` and ``csr_error`` valid, and holds them until ``csr_req`` falls. It then
+lowers ``csr_ack``, and the next request may start once ``csr_ack`` is low.
+
+``csr_error`` is set when an access is refused: during a core reset and its clear
+pass, for an unmapped address, and for a write that a register refuses. A
+refused write changes nothing, and a refused read returns zero.
+
+11.2 Register map
+-----------------
+
+Addresses are word addresses on ``csr_addr``. Every register is 32 bits wide,
+unused bits read as zero, and the counters wrap.
+
+.. table:: Registers
+
+   =============  ===============  ======  ============  ===========================================
+   Address        Name             Access  Reset         Meaning
+   =============  ===============  ======  ============  ===========================================
+   0x000          ID               RO      0x435700A1    block and revision
+   0x001          CTRL             RW      0x00000000    bit 0 ENABLE, set only (a write of 0 is ignored)
+   0x002          STATUS           RO      0x00000000    bit 0 clear pass done, bit 1 enabled
+   0x003          LFSR             RW      0x6A09E667    read: state; write: seed, zero refused
+   0x004          STEP_THRESH      RW      0x00000280    [15:0] low-latency step threshold (1 ms)
+   0x005          PI_TARGET        RW      0x00001900    [15:0] classic target delay (10 ms)
+   0x006          PI_GAIN          RW      0x00000801    [7:0] ALPHA, [15:8] BETA
+   0x007          COUPLING         RW      0x00000020    [7:0] coupling factor in sixteenths (2.0)
+   0x008          LL_WEIGHT        RW      0x00000008    [7:0] low-latency picks per classic pick
+   0x009          SWEEP_GAP        RW      0x00000400    [15:0] cycles between ASF updates, 0 stops
+   0x00A          (reserved)       RO      0x00000000    reserved for revision B, writes ignored
+   0x010          MARKS            RO      0x00000000    frames marked
+   0x011          DROPS            RO      0x00000000    frames dropped
+   0x012          STRAY_RETURNS    RO      0x00000000    payload words discarded with none outstanding
+   0x013          LINK_ERRORS      RO      0x00000000    descriptors discarded at the link
+   0x014          RING_WORDS       RO      0x00000000    words written into the rings, fill included
+   0x015          LOOP_MAX         RO      0x00000000    [3:0] longest decision loop seen, in cycles
+   0x018          QSTATE_SEL       RW      0x00000000    [9:0] queue; a write starts a read of its word
+   0x019          QSTATE_LO        RO      0x00000000    bits 31:0 of the selected queue-state word
+   0x01A          QSTATE_HI        RO      0x00000000    bits 63:32 of the selected queue-state word
+   0x200-0x3FF    BIND             RW      0x00000000    [2:0] profile of ASF (address - 0x200)
+   =============  ===============  ======  ============  ===========================================
+
+A BIND write is refused when either queue of the ASF has a cached descriptor,
+or when the value is not below PROFILES. A write to QSTATE_SEL loads
+QSTATE_LO and QSTATE_HI before the next access can complete. Registers in the
+core_clk domain are cleared by a core reset only.
