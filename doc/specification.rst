@@ -428,3 +428,87 @@ A BIND write is refused when either queue of the ASF has a cached descriptor,
 or when the value is not below PROFILES. A write to QSTATE_SEL loads
 QSTATE_LO and QSTATE_HI before the next access can complete. Registers in the
 core_clk domain are cleared by a core reset only.
+
+12 Floorplan
+============
+
+The block is a rectangle twice as wide east-west as it is tall, sized at 52%
+utilisation from the first synthesis and fixed at RTL freeze. With ``M`` the
+macro area and ``C`` the standard-cell area, the core area is ``(M + C) / 0.52``,
+its height is ``sqrt((M + C) / 1.04)`` and its width twice that. Twenty macros of
+16.72 by 42.0 um give ``M`` = 14,045 um2. The planning estimate of ``C`` = 7,500
+um2 gives a core of about 288 by 144 um, and the figure from the first
+synthesis is recorded in the runs table.
+
+The macros sit in two bands of ten, flush with the north and south core edges.
+Each band holds five back-to-back pairs with channels of about 20 um between
+them. The left macro of a pair is placed R0, with its pins facing west, and the
+right one MY, with its pins facing east. From west to east the pairs hold the
+queue-state banks, the descriptor banks in two pairs, and the rings in two
+pairs. The north band holds queue-state banks 0 and 1, descriptor banks 0 to 3
+and rings 0 to 3 (service group 0), and the south band the rest.
+
+.. table:: Horizontal budget of a band
+
+   ===============================  ===========
+   Item                             Width (um)
+   ===============================  ===========
+   West strip (port registers)      15
+   Five macro pairs (5 x 33.44)     167.2
+   Four pair channels (4 x 20)      80
+   East strip                       25
+   Total                            287.2
+   ===============================  ===========
+
+Vertically the two bands of 42 um leave a channel of about 60 um. It carries
+the payload path from the west pins to the packer under the rings, with a
+register stage part way, and holds the scheduler and marking logic under the
+descriptor banks. The descriptor read data come down the pair channels into the
+marking logic. The ring read mux is registered beside each ring pair and merged
+near the east pins. Signals cross the macros on M5 to M7 only, since the macros
+block M1 to M4.
+
+.. table:: Pin placement
+
+   ==========================================  =======
+   Ports                                       Edge
+   ==========================================  =======
+   ``dl_*``, ``pb_*``                          west
+   ``phy_*``                                   east
+   ``ts_*``, ``csr_*``, ``cfg_clk``, ``cfg_rst_n``  north
+   ``scan_*``, ``core_clk``, ``core_rst_n``    south
+   ==========================================  =======
+
+``core_clk`` and ``core_rst_n`` sit in the channel between the descriptor pairs
+and the ring pairs of the south band.
+
+13 Power grid
+=============
+
+The grid has M1 rails, M5 and M6 straps over the core and across the macros,
+with M5 meeting the macros' M4 supply pins, sparse M7 straps so that M6 meets
+M8, and M8 and M9 straps that form the block's supply pins. Signals route on M1
+to M7 only. Static IR drop must stay within 3% of the supply on each rail, with
+2.0 mW taken for each macro at full activity.
+
+14 Scan
+=======
+
+Every functional flop is a scan flop, stitched into 16 chains balanced within
+one flop. Chain 15 starts with the cfg_clk flops and continues through a lockup
+latch into core_clk flops. The clock gates take ``scan_en`` on their test enable.
+No chain ends on a synchronizer's first stage. In the shift mode ``scan_en`` and
+``scan_mode`` are high, both clocks run at 10 ns, and ``scan_in`` and ``scan_out``
+carry the chains. The scan ports are declared in the RTL, with ``scan_out`` tied
+low there, and the chains are stitched in the layout.
+
+15 Revision B
+=============
+
+Revision B replaces the low-latency step mark with a ramp. The mark probability
+rises linearly from zero at an 8-bit lower threshold (register 0x00A, RAMP_MIN)
+to one at a fixed power-of-two span above it. The low-latency decision then
+takes the larger of the ramp and ``p_coupled``. Revision A reserves the register
+address, keeps the sojourn and the random value of the low-latency decision in
+one pipeline stage with at least 30% slack, and places spare cells beside the
+marking logic. The change is made as an ECO on the routed revision A database.

@@ -174,23 +174,29 @@ module cwp
   logic [9:0]  sweep_dcache_queue;
   logic        sweep_dcache_slot;
   logic        sweep_dcache_grant;
-  logic [63:0] sweep_dcache_data;
+  logic [15:0] sweep_dcache_enq_time;
   logic        sweep_qstate_read;
   logic        sweep_qstate_write;
   logic [8:0]  sweep_qstate_asf;
   logic [63:0] sweep_qstate_classic;
   logic [63:0] sweep_qstate_coupled;
   logic        sweep_qstate_grant;
-  logic [63:0] sweep_qstate_data;
+  logic [15:0] sweep_qstate_base;
+  logic [15:0] sweep_qstate_delay;
 
   // Packer to rings
-  logic          ring_write;
-  logic [2:0]    ring_write_chan;
-  logic [63:0]   ring_write_data;
-  logic          ring_close;
-  logic [2:0]    ring_close_profile;
-  logic [10:0]   ring_close_ffp;
-  logic [CHANNELS*9-1:0] ring_space;
+  logic [1:0]          ring_write;
+  logic [2:0]          ring_write_chan;
+  logic [63:0]         ring_write_data0;
+  logic [63:0]         ring_write_data1;
+  logic                ring_write_fill;
+  logic                ring_header_push;
+  logic [2:0]          ring_header_chan;
+  logic [2:0]          ring_header_profile;
+  logic [10:0]         ring_header_ffp;
+  logic [CHANNELS-1:0] ring_drain;
+  logic                ring_read_valid;
+  logic [2:0]          ring_read_chan;
 
   // Register port
   cwp_csr #(
@@ -337,22 +343,22 @@ module cwp
 
   // Memories and the background sweep
   cwp_dcache u_dcache (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .dec_read     (dcache_dec_read),
-    .dec_queue    (dcache_dec_queue),
-    .dec_slot     (dcache_dec_slot),
-    .dec_data     (dcache_dec_data),
-    .ins_write    (dcache_ins_write),
-    .ins_queue    (dcache_ins_queue),
-    .ins_slot     (dcache_ins_slot),
-    .ins_desc     (dcache_ins_desc),
-    .ins_grant    (dcache_ins_grant),
-    .sweep_read   (sweep_dcache_read),
-    .sweep_queue  (sweep_dcache_queue),
-    .sweep_slot   (sweep_dcache_slot),
-    .sweep_grant  (sweep_dcache_grant),
-    .sweep_data   (sweep_dcache_data)
+    .clk            (core_clk),
+    .reset          (core_reset),
+    .dec_read       (dcache_dec_read),
+    .dec_queue      (dcache_dec_queue),
+    .dec_slot       (dcache_dec_slot),
+    .dec_data       (dcache_dec_data),
+    .ins_write      (dcache_ins_write),
+    .ins_queue      (dcache_ins_queue),
+    .ins_slot       (dcache_ins_slot),
+    .ins_desc       (dcache_ins_desc),
+    .ins_grant      (dcache_ins_grant),
+    .sweep_read     (sweep_dcache_read),
+    .sweep_queue    (sweep_dcache_queue),
+    .sweep_slot     (sweep_dcache_slot),
+    .sweep_grant    (sweep_dcache_grant),
+    .sweep_enq_time (sweep_dcache_enq_time)
   );
 
   cwp_qstate u_qstate (
@@ -367,7 +373,8 @@ module cwp
     .sweep_classic  (sweep_qstate_classic),
     .sweep_coupled  (sweep_qstate_coupled),
     .sweep_grant    (sweep_qstate_grant),
-    .sweep_data     (sweep_qstate_data),
+    .sweep_base     (sweep_qstate_base),
+    .sweep_delay    (sweep_qstate_delay),
     .clear_done     (clear_done),
     .debug_read     (qstate_read),
     .debug_queue    (qstate_queue),
@@ -376,31 +383,33 @@ module cwp
   );
 
   cwp_pi_sweep u_pi_sweep (
-    .clk            (core_clk),
-    .reset          (core_reset),
-    .enable         (enable),
-    .clear_done     (clear_done),
-    .ts_now         (ts_now),
-    .sweep_gap      (sweep_gap),
-    .pi_target      (pi_target),
-    .pi_alpha       (pi_alpha),
-    .pi_beta        (pi_beta),
-    .coupling       (coupling),
-    .lookup_queue   (lookup_queue),
-    .lookup_count   (lookup_count),
-    .lookup_head    (lookup_head),
-    .dcache_read    (sweep_dcache_read),
-    .dcache_queue   (sweep_dcache_queue),
-    .dcache_slot    (sweep_dcache_slot),
-    .dcache_grant   (sweep_dcache_grant),
-    .dcache_data    (sweep_dcache_data),
-    .qstate_read    (sweep_qstate_read),
-    .qstate_write   (sweep_qstate_write),
-    .qstate_asf     (sweep_qstate_asf),
-    .qstate_classic (sweep_qstate_classic),
-    .qstate_coupled (sweep_qstate_coupled),
-    .qstate_grant   (sweep_qstate_grant),
-    .qstate_data    (sweep_qstate_data)
+    .clk             (core_clk),
+    .reset           (core_reset),
+    .scan_en         (scan_en),
+    .enable          (enable),
+    .clear_done      (clear_done),
+    .ts_now          (ts_now),
+    .sweep_gap       (sweep_gap),
+    .pi_target       (pi_target),
+    .pi_alpha        (pi_alpha),
+    .pi_beta         (pi_beta),
+    .coupling        (coupling),
+    .lookup_queue    (lookup_queue),
+    .lookup_count    (lookup_count),
+    .lookup_head     (lookup_head),
+    .dcache_read     (sweep_dcache_read),
+    .dcache_queue    (sweep_dcache_queue),
+    .dcache_slot     (sweep_dcache_slot),
+    .dcache_grant    (sweep_dcache_grant),
+    .dcache_enq_time (sweep_dcache_enq_time),
+    .qstate_read     (sweep_qstate_read),
+    .qstate_write    (sweep_qstate_write),
+    .qstate_asf      (sweep_qstate_asf),
+    .qstate_classic  (sweep_qstate_classic),
+    .qstate_coupled  (sweep_qstate_coupled),
+    .qstate_grant    (sweep_qstate_grant),
+    .qstate_base     (sweep_qstate_base),
+    .qstate_delay    (sweep_qstate_delay)
   );
 
   // Packer and rings
@@ -439,31 +448,42 @@ module cwp
     .stray_event         (stray_event),
     .ring_write          (ring_write),
     .ring_write_chan     (ring_write_chan),
-    .ring_write_data     (ring_write_data),
-    .ring_close          (ring_close),
-    .ring_close_profile  (ring_close_profile),
-    .ring_close_ffp      (ring_close_ffp),
-    .ring_space          (ring_space)
+    .ring_write_data0    (ring_write_data0),
+    .ring_write_data1    (ring_write_data1),
+    .ring_write_fill     (ring_write_fill),
+    .ring_header_push    (ring_header_push),
+    .ring_header_chan    (ring_header_chan),
+    .ring_header_profile (ring_header_profile),
+    .ring_header_ffp     (ring_header_ffp),
+    .ring_drain          (ring_drain),
+    .ring_read_valid     (ring_read_valid),
+    .ring_read_chan      (ring_read_chan)
   );
 
   cwp_ring u_ring (
-    .clk                (core_clk),
-    .reset              (core_reset),
-    .phy_rd_req         (phy_rd_req),
-    .phy_rd_chan        (phy_rd_chan),
-    .phy_rd_valid       (phy_rd_valid),
-    .phy_rd_first       (phy_rd_first),
-    .phy_rd_profile     (phy_rd_profile),
-    .phy_rd_ffp         (phy_rd_ffp),
-    .phy_rd_data        (phy_rd_data),
-    .ring_write         (ring_write),
-    .ring_write_chan    (ring_write_chan),
-    .ring_write_data    (ring_write_data),
-    .ring_close         (ring_close),
-    .ring_close_profile (ring_close_profile),
-    .ring_close_ffp     (ring_close_ffp),
-    .ring_space         (ring_space),
-    .ring_word_count    (ring_word_count)
+    .clk                 (core_clk),
+    .reset               (core_reset),
+    .scan_en             (scan_en),
+    .phy_rd_req          (phy_rd_req),
+    .phy_rd_chan         (phy_rd_chan),
+    .phy_rd_valid        (phy_rd_valid),
+    .phy_rd_first        (phy_rd_first),
+    .phy_rd_profile      (phy_rd_profile),
+    .phy_rd_ffp          (phy_rd_ffp),
+    .phy_rd_data         (phy_rd_data),
+    .ring_write          (ring_write),
+    .ring_write_chan     (ring_write_chan),
+    .ring_write_data0    (ring_write_data0),
+    .ring_write_data1    (ring_write_data1),
+    .ring_write_fill     (ring_write_fill),
+    .ring_header_push    (ring_header_push),
+    .ring_header_chan    (ring_header_chan),
+    .ring_header_profile (ring_header_profile),
+    .ring_header_ffp     (ring_header_ffp),
+    .ring_drain          (ring_drain),
+    .ring_read_valid     (ring_read_valid),
+    .ring_read_chan      (ring_read_chan),
+    .ring_word_count     (ring_word_count)
   );
 
 endmodule

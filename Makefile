@@ -1,0 +1,33 @@
+# ---------------------------------------------------------------
+# Makefile  Build, test and sign-off targets of the cwp block
+# ---------------------------------------------------------------
+SHELL      := /bin/bash
+BUILD      := build
+RTL_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/icg_cell.sv
+
+.PHONY: all lint test xcheck xcheck-selftest signoff-ci early
+
+all: test
+
+# ---------------------------------------------------------------
+# RTL checks
+# ---------------------------------------------------------------
+lint:
+	verilator --lint-only -Wall --top-module cwp tests/lint/cwp.vlt $(RTL_FILES) $(SIM_MODELS)
+
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	iverilog -g2012 -o $(BUILD)/xcheck/cwp_xcheck.vvp -s cwp_xcheck_tb $(RTL_FILES) $(SIM_MODELS) tests/xcheck/cwp_xcheck_tb.sv
+	vvp -n $(BUILD)/xcheck/cwp_xcheck.vvp | tee $(BUILD)/xcheck/xcheck.log
+	grep -q '^XCHECK PASS' $(BUILD)/xcheck/xcheck.log
+
+test: lint
+
+# ---------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------
+signoff-ci:
+	signoff run signoff/cwp.toml --only lock,design,bench,mutants
+
+-include flow/flow.mk
