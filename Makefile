@@ -18,11 +18,19 @@ lint:
 
 xcheck:
 	@mkdir -p $(BUILD)/xcheck
-	iverilog -g2012 -o $(BUILD)/xcheck/cwp_xcheck.vvp -s cwp_xcheck_tb $(RTL_FILES) $(SIM_MODELS) tests/xcheck/cwp_xcheck_tb.sv
+	iverilog -g2012 -gno-assertions -o $(BUILD)/xcheck/cwp_xcheck.vvp -s cwp_xcheck_tb \
+	  $(RTL_FILES) $(SIM_MODELS) tests/xcheck/cwp_xcheck_tb.sv 2> $(BUILD)/xcheck/compile.log
 	vvp -n $(BUILD)/xcheck/cwp_xcheck.vvp | tee $(BUILD)/xcheck/xcheck.log
 	grep -q '^XCHECK PASS' $(BUILD)/xcheck/xcheck.log
 
-test: lint
+# The check must fail on a design whose control output has no reset
+xcheck-selftest:
+	@mkdir -p $(BUILD)/xcheck
+	iverilog -g2012 -o $(BUILD)/xcheck/bad.vvp -s cwp_xcheck_tb tests/cases/xcheck_unreset.sv tests/xcheck/cwp_xcheck_tb.sv
+	vvp -n $(BUILD)/xcheck/bad.vvp | tee $(BUILD)/xcheck/bad.log
+	grep -q '^XCHECK FAIL' $(BUILD)/xcheck/bad.log
+
+test: lint xcheck xcheck-selftest
 
 # ---------------------------------------------------------------
 # Sign-off

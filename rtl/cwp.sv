@@ -4,7 +4,7 @@
 module cwp
   import cwp_pkg::*;
 #(
-  parameter int PROFILES = 4
+  parameter int PROFILES = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -130,7 +130,7 @@ module cwp_dcache (
   // ---------------------------------------------------------------
   ins_never_over_decision : assert property (
     @(posedge clk) disable iff (reset_q)
-    ins_grant |-> ~(dec_read & (dec_queue[2:0] == ins_queue[2:0]))
+    !(ins_grant) || (~(dec_read & (dec_queue[2:0] == ins_queue[2:0])))
   );
 
   one_user_per_bank : assert property (

@@ -347,12 +347,12 @@ module cwp_dl_ingress
   // ---------------------------------------------------------------
   fifo_never_overflows : assert property (
     @(posedge clk) disable iff (reset_q)
-    push |-> (fifo_count < 4'(DEPTH))
+    !(push) || ((fifo_count < 4'(DEPTH)))
   );
 
   transfer_only_when_open : assert property (
     @(posedge clk) disable iff (reset_q)
-    dl_ready |-> link_open
+    !(dl_ready) || (link_open)
   );
 
 endmodule

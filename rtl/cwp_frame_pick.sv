@@ -341,12 +341,12 @@ module cwp_frame_pick
   // ---------------------------------------------------------------
   request_profile_in_range : assert property (
     @(posedge clk) disable iff (reset)
-    request_valid |-> (request_prof < 3'(PROFILES))
+    !(request_valid) || ((request_prof < 3'(PROFILES)))
   );
 
   picked_flow_is_candidate : assert property (
     @(posedge clk) disable iff (reset)
-    (take_ll | take_classic) |-> (take_ll ? select_ll[picked_index] : select_classic[picked_index])
+    !((take_ll | take_classic)) || ((take_ll ? select_ll[picked_index] : select_classic[picked_index]))
   );
 
 endmodule

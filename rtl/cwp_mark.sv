@@ -79,36 +79,22 @@ module cwp_mark
   // ---------------------------------------------------------------
   // Random source
   // ---------------------------------------------------------------
-  // Sixteen shifts as one linear map, so each bit is one balanced XOR
-  // of the bits its mask selects
-  function automatic logic [31:0][31:0] advance_masks();
-    logic [31:0][31:0] masks;
-    logic [31:0]       feedback;
-
-    for (int i = 0; i < 32; i++) begin
-      masks[i] = 32'(1) << i;
-    end
+  // Sixteen shifts unrolled, so synthesis flattens them into one XOR
+  // network of the starting state
+  function automatic logic [31:0] advance(input logic [31:0] state);
+    logic [31:0] next;
+    next = state;
     for (int step = 0; step < 16; step++) begin
-      feedback = masks[31] ^ masks[21] ^ masks[1] ^ masks[0];
-      for (int i = 31; i > 0; i--) begin
-        masks[i] = masks[i - 1];
-      end
-      masks[0] = feedback;
+      next = {next[30:0], next[31] ^ next[21] ^ next[1] ^ next[0]};
     end
-    return masks;
+    return next;
   endfunction
-
-  localparam logic [31:0][31:0] ADVANCE = advance_masks();
 
   logic [31:0] lfsr;
   logic [31:0] lfsr_advanced;
   logic        frame_decision;
 
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      lfsr_advanced[i] = ^(lfsr & ADVANCE[i]);
-    end
-  end
+  assign lfsr_advanced = advance(lfsr);
 
   assign frame_decision = wait_valid[1] & ~wait_none[1];
 
@@ -224,7 +210,7 @@ module cwp_mark
   // ---------------------------------------------------------------
   decision_within_loop_limit : assert property (
     @(posedge clk) disable iff (reset_q)
-    loop_sample_valid |-> (loop_sample != 4'd0) && (loop_sample <= 4'(LOOP_LIMIT))
+    !(loop_sample_valid) || ((loop_sample != 4'd0) && (loop_sample <= 4'(LOOP_LIMIT)))
   );
 
   decision_follows_pick : assert property (

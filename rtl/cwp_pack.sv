@@ -868,27 +868,27 @@ module cwp_pack
   // ---------------------------------------------------------------
   decision_into_free_slot : assert property (
     @(posedge clk) disable iff (reset_q)
-    decision_valid |-> (dec_wait[decision_chan] & ~slot_full[decision_chan])
+    !(decision_valid) || ((dec_wait[decision_chan] & ~slot_full[decision_chan]))
   );
 
   grant_to_waiting_channel : assert property (
     @(posedge clk) disable iff (reset_q)
-    prof_grant |-> (prof_wait[prof_grant_chan] & ~cw_open[prof_grant_chan])
+    !(prof_grant) || ((prof_wait[prof_grant_chan] & ~cw_open[prof_grant_chan]))
   );
 
   one_next_frame_outstanding : assert property (
     @(posedge clk) disable iff (reset_q)
-    frame_pick[3] |-> ~dec_wait[frame_pick[2:0]] & ~slot_full[frame_pick[2:0]]
+    !(frame_pick[3]) || (~dec_wait[frame_pick[2:0]] & ~slot_full[frame_pick[2:0]])
   );
 
   codeword_closes_word_aligned : assert property (
     @(posedge clk) disable iff (reset_q)
-    (go & (q3_op == OP_BURST) & q3_close) |-> (q3_new_room == '0)
+    !((go & (q3_op == OP_BURST) & q3_close)) || ((q3_new_room == '0))
   );
 
   burst_within_limits : assert property (
     @(posedge clk) disable iff (reset_q)
-    (go & (q3_op == OP_BURST)) |-> ((q3_words >= 4'd1) & (q3_words <= 4'd8))
+    !((go & (q3_op == OP_BURST))) || (((q3_words >= 4'd1) & (q3_words <= 4'd8)))
   );
 
   payload_credit_limit : assert property (

@@ -664,9 +664,11 @@ module cwp_pack_return
     if (reset) begin
       ring_write <= '0;
       pop_valid  <= 1'b0;
+      pop_drop   <= 1'b0;
     end else begin
       ring_write <= a1_valid ? write_next : 2'b00;
       pop_valid  <= a1_valid & a1_pop;
+      pop_drop   <= a1_valid & a1_pop & (a1_kind == KIND_DROP);
     end
   end
 
@@ -676,7 +678,6 @@ module cwp_pack_return
     ring_write_data1 <= word1_next;
     ring_write_fill  <= a1_kind == KIND_FILL;
     pop_queue        <= a1_queue;
-    pop_drop         <= a1_kind == KIND_DROP;
   end
 
   // ---------------------------------------------------------------
@@ -684,27 +685,27 @@ module cwp_pack_return
   // ---------------------------------------------------------------
   skid_never_overflows : assert property (
     @(posedge clk) disable iff (reset)
-    arrive |-> (skid_count < 4'(SKID_WORDS)) | skid_pop
+    !(arrive) || ((skid_count < 4'(SKID_WORDS)) | skid_pop)
   );
 
   entry_queue_never_overflows : assert property (
     @(posedge clk) disable iff (reset)
-    entry_push |-> (entry_count < 5'(ENTRIES))
+    !(entry_push) || ((entry_count < 5'(ENTRIES)))
   );
 
   word_has_an_entry : assert property (
     @(posedge clk) disable iff (reset)
-    (skid_count != '0) |-> (entry_count != '0)
+    !((skid_count != '0)) || ((entry_count != '0))
   );
 
   data_range_ordered : assert property (
     @(posedge clk) disable iff (reset)
-    (c3_item.valid & (c3_item.kind == KIND_BURST)) |-> (c3_item.hi >= c3_item.lo)
+    !((c3_item.valid & (c3_item.kind == KIND_BURST))) || ((c3_item.hi >= c3_item.lo))
   );
 
   crc_range_ordered : assert property (
     @(posedge clk) disable iff (reset)
-    (c3_item.valid & (c3_item.kind == KIND_BURST)) |-> (c3_item.crc_to >= c3_item.crc_from) & (c3_item.crc_to <= 3'd4)
+    !((c3_item.valid & (c3_item.kind == KIND_BURST))) || ((c3_item.crc_to >= c3_item.crc_from) & (c3_item.crc_to <= 3'd4))
   );
 
 endmodule

@@ -147,8 +147,8 @@ module cwp_prof_pick
   localparam int GROUP  = 8;
   localparam int GROUPS = FLOWS / GROUP;
 
-  logic [GROUPS-1:0][PROFILES-1:0] ll_group;
-  logic [GROUPS-1:0][PROFILES-1:0] classic_group;
+  logic [GROUPS*PROFILES-1:0]      ll_group;
+  logic [GROUPS*PROFILES-1:0]      classic_group;
   logic [PROFILES-1:0]             unfinished;
   logic [PROFILES-1:0]             unfinished_ll;
 
@@ -169,8 +169,8 @@ module cwp_prof_pick
         flow_classic = flow_classic | (chan_select[c] & eligible_classic[c * FLOWS + f]);
       end
       for (int p = 0; p < PROFILES; p++) begin
-        ll_group[f / GROUP][p]      = ll_group[f / GROUP][p] | (flow_ll & (flow_binding == 3'(p)));
-        classic_group[f / GROUP][p] = classic_group[f / GROUP][p] | (flow_classic & (flow_binding == 3'(p)));
+        ll_group[(f / GROUP) * PROFILES + p]      = ll_group[(f / GROUP) * PROFILES + p] | (flow_ll & (flow_binding == 3'(p)));
+        classic_group[(f / GROUP) * PROFILES + p] = classic_group[(f / GROUP) * PROFILES + p] | (flow_classic & (flow_binding == 3'(p)));
       end
     end
   end
@@ -370,7 +370,7 @@ module cwp_prof_pick
   // ---------------------------------------------------------------
   request_not_pending : assert property (
     @(posedge clk) disable iff (reset)
-    request_valid |-> ~|(pending & request_set)
+    !(request_valid) || (~|(pending & request_set))
   );
 
 endmodule

@@ -205,12 +205,12 @@ module cwp_qstate (
   // ---------------------------------------------------------------
   only_sweep_and_clear_write : assert property (
     @(posedge clk) disable iff (reset_q)
-    (bank_write != '0) |-> (clearing || (sweep_write && sweep_grant && (bank_write == (4'b0011 << {sweep_asf[0], 1'b0}))))
+    !((bank_write != '0)) || ((clearing || (sweep_write && sweep_grant && (bank_write == (4'b0011 << {sweep_asf[0], 1'b0})))))
   );
 
   decision_read_served : assert property (
     @(posedge clk) disable iff (reset_q)
-    dec_read |-> (clear_done && bank_enable[dec_queue[1:0]] && !bank_write[dec_queue[1:0]])
+    !(dec_read) || ((clear_done && bank_enable[dec_queue[1:0]] && !bank_write[dec_queue[1:0]]))
   );
 
   sweep_read_or_write : assert property (

@@ -230,17 +230,17 @@ module cwp_ring_bank
 
   second_word_needs_first : assert property (
     @(posedge clk) disable iff (reset)
-    write[1] |-> write[0]
+    !(write[1]) || (write[0])
   );
 
   header_queue_bounded : assert property (
     @(posedge clk) disable iff (reset)
-    header_push |-> (header_count < 2'd2) | header_pop
+    !(header_push) || ((header_count < 2'd2) | header_pop)
   );
 
   read_only_when_readable : assert property (
     @(posedge clk) disable iff (reset)
-    read_take |-> readable & ((~read_first) | (header_count != '0))
+    !(read_take) || (readable & ((~read_first) | (header_count != '0)))
   );
 
 endmodule

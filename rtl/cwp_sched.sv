@@ -480,17 +480,17 @@ module cwp_sched
 
   one_frame_request_per_channel : assert property (
     @(posedge clk) disable iff (reset_q)
-    frame_req |-> ~frame_in_flight[frame_req_chan]
+    !(frame_req) || (~frame_in_flight[frame_req_chan])
   );
 
   never_pick_empty_queue : assert property (
     @(posedge clk) disable iff (reset_q)
-    pick_read |-> ((pick_hit & ~occupied) == '0) && (pick_hit != '0)
+    !(pick_read) || (((pick_hit & ~occupied) == '0) && (pick_hit != '0))
   );
 
   count_never_exceeds_two : assert property (
     @(posedge clk) disable iff (reset_q)
-    insert_valid |-> ((insert_hit & full & ~pick_hit) == '0)
+    !(insert_valid) || (((insert_hit & full & ~pick_hit) == '0))
   );
 
 endmodule

@@ -43,3 +43,16 @@ reason = "scan flops, chains and lockup latch are added in the layout"
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ---------------------------------------------------------------
+# Ports without an interface budget
+# ---------------------------------------------------------------
+# Clock and reset pins, scan ports in the functional mode and functional
+# ports in the shift mode carry no budget of the specification. Their
+# drivers and loads are held to the outside's.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3

@@ -1,0 +1,93 @@
+# ---------------------------------------------------------------
+# config.mk  Flow settings for cwp on asap7
+# ---------------------------------------------------------------
+
+export DESIGN_NAME     = cwp
+export DESIGN_NICKNAME = cwp
+export PLATFORM        = asap7
+
+CWP_DESIGN_JSON ?= design.json
+CWP_FLOW_DIR    ?= flow
+export CWP_FLOW_DIR
+
+# ---------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------
+# The RTL list comes from the design description; SRAM models under tb/ are
+# simulation views and never reach synthesis.
+export VERILOG_FILES       = $(shell $(CWP_FLOW_DIR)/scripts/rtl_files.py $(CWP_DESIGN_JSON) files)
+export VERILOG_INCLUDE_DIRS = $(shell $(CWP_FLOW_DIR)/scripts/rtl_files.py $(CWP_DESIGN_JSON) inc)
+export SDC_FILE            = $(CWP_FLOW_DIR)/cwp.sdc
+export CWP_SDC             = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# ---------------------------------------------------------------
+# Corners and cells
+# ---------------------------------------------------------------
+# LVT comes first, so flops and clock buffers are LVT; SLVT is held below
+# 28% of the cells by the check after placement.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CWP_SLVT_MAX_PCT = 28
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+export SYNTH_HDL_FRONTEND   = slang
+export SYNTH_HIERARCHICAL   = 0
+export SYNTH_ARGS           = -noabc
+export ADDER_MAP_FILE       =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# ---------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------
+# Standard-cell area after synthesis (um2). The outline is derived from it at
+# 52% utilisation and a 2:1 aspect, and is frozen with the RTL.
+export CWP_CELL_AREA_UM2  = 13770
+export CWP_UTILISATION    = 0.52
+export CWP_UTIL_TOLERANCE = 0.02
+export CWP_DIE_MARGIN_UM  = 0.54
+export CWP_WEST_STRIP_UM  = 15.0
+export CWP_EAST_STRIP_UM  = 25.0
+export CWP_MIN_CHANNEL_UM = 14.0
+export CWP_PIN_HALO_UM    = 3.0
+export CWP_BAND_HALO_UM   = 1.08
+export CWP_SCAN_CHAINS    = 16
+export CWP_ASYNC_PORTS    = core_rst_n cfg_rst_n
+
+export PRE_FLOORPLAN_TCL   = $(CWP_FLOW_DIR)/scripts/outline.tcl
+export FOOTPRINT_TCL       = $(CWP_FLOW_DIR)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL  = $(CWP_FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(CWP_FLOW_DIR)/scripts/macros.tcl
+export TAPCELL_TCL         = $(CWP_FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL             = $(CWP_FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL        = $(CWP_FLOW_DIR)/scripts/check_supply.tcl
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+export PLACE_DENSITY          = 0.45
+export POST_GLOBAL_PLACE_TCL  = $(CWP_FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(CWP_FLOW_DIR)/scripts/supply_connect.tcl
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+export PRE_CTS_TCL            = $(CWP_FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(CWP_FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+# ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

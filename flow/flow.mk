@@ -1,0 +1,178 @@
+# ---------------------------------------------------------------
+# flow.mk  Stage targets for cwp, redone on content change
+# ---------------------------------------------------------------
+# Each stage runs ORFS unconditionally (its do- targets) when the SHA-256
+# of its inputs differs from the stamp of its last run, and a stage's
+# database is an input of the next. Dates play no part: a stamp file is
+# rewritten only when its hash changes.
+
+FLOW_HOME       ?= /opt/orfs/flow
+PYTHON_EXE      ?= python3
+CWP_DESIGN_JSON ?= design.json
+CWP_WORK        ?= build/cwp
+CWP_THREADS     ?= 8
+
+CWP_RESULTS = $(CWP_WORK)/results/asap7/cwp/base
+CWP_LOGS    = $(CWP_WORK)/logs/asap7/cwp/base
+CWP_REPORTS = $(CWP_WORK)/reports/asap7/cwp/base
+CWP_STAMPS  = $(CWP_WORK)/stamps
+
+# The platform assigns DONT_USE_CELLS itself, so the full list goes on the
+# command line. DFFHQx4 has no scan equivalent.
+CWP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+CWP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=flow/config.mk WORK_HOME=$(CWP_WORK) \
+           NUM_CORES=$(CWP_THREADS) CWP_DESIGN_JSON=$(CWP_DESIGN_JSON) \
+           DONT_USE_CELLS='$(CWP_DONT_USE)'
+
+CWP_STAMP    = flow/scripts/stamp.sh
+CWP_SETTINGS = $(CWP_DONT_USE) $(CWP_DESIGN_JSON) $(filter CWP_CELL_AREA_UM2=%,$(MAKEOVERRIDES))
+
+CWP_RTL = $(shell $(PYTHON_EXE) flow/scripts/rtl_files.py $(CWP_DESIGN_JSON) files)
+
+# ---------------------------------------------------------------
+# Stage inputs
+# ---------------------------------------------------------------
+# Files by content, and the config.mk sections that the stage reads.
+CWP_YOSYS_INPUTS     = $(CWP_DESIGN_JSON) $(CWP_RTL) flow/scripts/rtl_files.py
+CWP_YOSYS_SECTIONS   = Sources|Corners and cells|Synthesis
+CWP_SYNTH_INPUTS     = $(CWP_RESULTS)/1_2_yosys.v flow/cwp.sdc
+CWP_SYNTH_SECTIONS   = Sources|Corners and cells
+CWP_FLOORPLAN_INPUTS = $(CWP_RESULTS)/1_synth.odb $(CWP_RESULTS)/1_synth.sdc \
+                       $(addprefix flow/scripts/,outline.tcl geometry.tcl grid_plan.tcl pins.tcl \
+                       macros.tcl tapcell.tcl pdn.tcl scan_swap.tcl check_supply.tcl)
+CWP_FLOORPLAN_SECTIONS = Sources|Corners and cells|Floorplan
+CWP_PLACE_INPUTS     = $(CWP_RESULTS)/2_floorplan.odb $(CWP_RESULTS)/2_floorplan.sdc \
+                       flow/scripts/scan_stitch.tcl flow/scripts/scan_trace.tcl \
+                       flow/scripts/supply_connect.tcl
+CWP_PLACE_SECTIONS   = Corners and cells|Floorplan|Placement
+CWP_CTS_INPUTS       = $(CWP_RESULTS)/3_place.odb $(CWP_RESULTS)/3_place.sdc flow/cwp.sdc \
+                       flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+CWP_CTS_SECTIONS     = Corners and cells|Clock tree
+CWP_ROUTE_INPUTS     = $(CWP_RESULTS)/4_cts.odb $(CWP_RESULTS)/4_cts.sdc
+CWP_ROUTE_SECTIONS   = Corners and cells|Routing
+CWP_FINAL_INPUTS     = $(CWP_RESULTS)/5_route.odb $(CWP_RESULTS)/5_route.sdc
+CWP_FINAL_SECTIONS   = Corners and cells|Routing
+
+CWP_CHECK_INPUTS = flow/check_floorplan.tcl flow/scripts/check_constraints.tcl \
+                   flow/scripts/check_placed.tcl flow/scripts/check_supply.tcl \
+                   flow/scripts/sdc_warnings.sh flow/scripts/scan_trace.tcl
+
+.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad image cwp-force
+.DELETE_ON_ERROR:
+
+synth:     $(CWP_RESULTS)/1_synth.odb
+floorplan: $(CWP_STAMPS)/floorplan.checked
+place:     $(CWP_STAMPS)/floorplan.checked $(CWP_STAMPS)/place.checked
+cts:       $(CWP_RESULTS)/4_cts.odb
+route:     $(CWP_RESULTS)/5_route.odb
+final:     $(CWP_RESULTS)/6_final.odb
+
+cwp-force:
+
+CWP_SECTIONS = flow/scripts/config_sections.sh flow/config.mk
+
+$(CWP_STAMPS)/%.sha: cwp-force
+	@mkdir -p $(CWP_STAMPS)
+	@$(CWP_STAMP) $@ '$(CWP_SETTINGS) $(shell $(CWP_SECTIONS) '$(CWP_$(shell echo $* | tr a-z A-Z)_SECTIONS)')' \
+	  $(CWP_$(shell echo $* | tr a-z A-Z)_INPUTS)
+
+# a stage's hash is taken once the stage before it is current
+$(CWP_STAMPS)/synth.sha:     $(CWP_RESULTS)/1_2_yosys.v
+$(CWP_STAMPS)/floorplan.sha: $(CWP_RESULTS)/1_synth.odb
+$(CWP_STAMPS)/place.sha:     $(CWP_RESULTS)/2_floorplan.odb
+$(CWP_STAMPS)/cts.sha:       $(CWP_RESULTS)/3_place.odb
+$(CWP_STAMPS)/route.sha:     $(CWP_RESULTS)/4_cts.odb
+$(CWP_STAMPS)/final.sha:     $(CWP_RESULTS)/5_route.odb
+
+# ---------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------
+# Yosys maps the RTL; the database step reads the SDC as well.
+$(CWP_RESULTS)/1_2_yosys.v: $(CWP_STAMPS)/yosys.sha
+	$(CWP_ORFS) do-yosys-canonicalize do-yosys
+
+$(CWP_RESULTS)/1_synth.odb: $(CWP_STAMPS)/synth.sha
+	$(CWP_ORFS) do-1_synth
+
+$(CWP_RESULTS)/2_floorplan.odb: $(CWP_STAMPS)/floorplan.sha
+	$(CWP_ORFS) do-floorplan
+
+$(CWP_RESULTS)/3_place.odb: $(CWP_STAMPS)/place.sha
+	$(CWP_ORFS) do-place
+
+$(CWP_RESULTS)/4_cts.odb: $(CWP_STAMPS)/cts.sha
+	$(CWP_ORFS) do-cts
+
+$(CWP_RESULTS)/5_route.odb: $(CWP_STAMPS)/route.sha
+	$(CWP_ORFS) do-route
+
+$(CWP_RESULTS)/6_final.odb: $(CWP_STAMPS)/final.sha
+	$(CWP_ORFS) do-finish
+
+# ---------------------------------------------------------------
+# Checks after the stages
+# ---------------------------------------------------------------
+# The checks run in OpenROAD with the flow's settings in the environment.
+CWP_RUN = $(CWP_ORFS) run CWP_CHECK_SYNTH_ODB=$(CWP_RESULTS)/1_synth.odb
+
+$(CWP_STAMPS)/floorplan_check.sha: cwp-force $(CWP_RESULTS)/2_floorplan.odb
+	@$(CWP_STAMP) $@ '$(CWP_SETTINGS) $(shell $(CWP_SECTIONS) 'Floorplan|Placement|Routing')' \
+	  $(CWP_RESULTS)/2_floorplan.odb $(CWP_RESULTS)/1_synth.odb $(CWP_CHECK_INPUTS)
+
+$(CWP_STAMPS)/floorplan.checked: $(CWP_STAMPS)/floorplan_check.sha
+	$(CWP_RUN) RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_2 \
+	  CWP_CHECK_STAGE=floorplan CWP_CHECK_ODB=$(CWP_RESULTS)/2_floorplan.odb
+	touch $@
+
+$(CWP_STAMPS)/place_check.sha: cwp-force $(CWP_RESULTS)/3_place.odb
+	@$(CWP_STAMP) $@ '$(CWP_SETTINGS) $(shell $(CWP_SECTIONS) 'Corners and cells|Floorplan|Placement|Routing')' \
+	  $(CWP_RESULTS)/3_place.odb $(CWP_RESULTS)/1_synth.odb $(CWP_CHECK_INPUTS) flow/cwp.sdc
+
+$(CWP_STAMPS)/place.checked: $(CWP_STAMPS)/place_check.sha
+	$(CWP_RUN) RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_3 \
+	  CWP_CHECK_STAGE=placed CWP_CHECK_ODB=$(CWP_RESULTS)/3_place.odb
+	$(CWP_RUN) RUN_SCRIPT=flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_3 \
+	  CWP_CHECK_ODB=$(CWP_RESULTS)/3_place.odb
+	for mode in func shift merged; do \
+	  $(CWP_RUN) RUN_SCRIPT=flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_$$mode \
+	    CWP_CHECK_MODE=$$mode CWP_CHECK_ODB=$(CWP_RESULTS)/3_place.odb || exit 1; \
+	  flow/scripts/sdc_warnings.sh $(CWP_LOGS)/check_constraints_$$mode.log || exit 1; \
+	done
+	touch $@
+
+# The check of the placed design alone, for CI
+check-floorplan: $(CWP_RESULTS)/3_place.odb
+	$(CWP_RUN) RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CWP_CHECK_STAGE=placed CWP_CHECK_ODB=$(CWP_RESULTS)/3_place.odb
+
+# ---------------------------------------------------------------
+# The floorplan check on a bad case
+# ---------------------------------------------------------------
+# The case moves dl_valid to the east edge, and the check must then fail
+# with that finding.
+CWP_BAD_ODB = $(CWP_WORK)/cases/floorplan_wrong_pin_side.odb
+
+check-floorplan-bad: $(CWP_RESULTS)/3_place.odb
+	@mkdir -p $(dir $(CWP_BAD_ODB))
+	$(CWP_RUN) RUN_SCRIPT=tests/cases/floorplan_wrong_pin_side.tcl RUN_LOG_NAME_STEM=case_wrong_pin_side \
+	  CWP_CASE_IN=$(CWP_RESULTS)/3_place.odb CWP_CASE_OUT=$(CWP_BAD_ODB)
+	flow/scripts/expect_failure.sh "FAIL: pin dl_valid is on the east edge, not the west edge" \
+	  $(CWP_RUN) RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CWP_CHECK_STAGE=placed CWP_CHECK_ODB=$(CWP_BAD_ODB)
+
+# ---------------------------------------------------------------
+# Picture of the placed design
+# ---------------------------------------------------------------
+image: $(CWP_REPORTS)/cwp_placed.png
+
+CWP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+           asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+           asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+
+$(CWP_REPORTS)/cwp_placed.png: $(CWP_RESULTS)/3_place.odb flow/scripts/layout_image.py
+	@mkdir -p $(dir $@)
+	echo "read_db $<; write_def $(CWP_RESULTS)/3_place.def" >$(CWP_WORK)/write_def.tcl
+	openroad -no_init -exit -threads $(CWP_THREADS) $(CWP_WORK)/write_def.tcl
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(CWP_RESULTS)/3_place.def $@ $(CWP_LEFS)
