@@ -62,7 +62,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 18,
+    "seconds": 27,
     "plusargs": [
       "+test=workload",
       "+test=core_reset",

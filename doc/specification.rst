@@ -41,7 +41,7 @@ The block is one flat level in ASAP7 with two clocks, ``core_clk`` at 900 MHz an
    Name            Value    Meaning
    ==============  =======  ==================================================
    CHANNELS        8        OFDM channels, two service groups of four
-   PROFILES        4        profiles per channel, accepted range 2 to 6
+   PROFILES        2        profiles per channel, accepted range 2 to 6
    ASFS            512      aggregate service flows
    QUEUES          1,024    two queues per ASF
    CW_BYTES        1,776    payload bytes of a full-length codeword
@@ -104,7 +104,8 @@ and a frame that was partly read and not popped is sent again in full.
 No payload request is issued until CTRL.ENABLE is set, which is at least 256
 cycles after reset, longer than the payload return limit of 128 cycles
 (section 9.1). A payload return that arrives with no request outstanding is
-discarded and counted in STRAY_RETURNS.
+discarded and counted in STRAY_RETURNS. A request counts as outstanding from
+the cycle in which it is on the pins.
 
 3.2 Register-port reset
 -----------------------
@@ -145,8 +146,9 @@ Each descriptor is popped exactly once. A frame is popped when its last byte,
 CRC included, has been written to its ring, or when it is dropped. The pops of
 one queue leave in the order in which that queue's frames were picked, so a
 dropped frame is never popped ahead of an earlier frame of its queue. A pop
-carries the queue number and a drop flag. There is no backpressure on pops, and
-at most one pop leaves in a cycle.
+carries the queue number and a drop flag, and the drop flag is low in cycles
+without a pop. There is no backpressure on pops, and at most one pop leaves in a
+cycle.
 
 5 Descriptor cache and queue state
 ==================================
@@ -238,7 +240,12 @@ then picks the next frame of the same codeword. From a frame's fill update to
 the mark or drop decision for the next frame of the same codeword the block
 takes at most 8 cycles when no other channel competes, so 64-byte frames pack
 back to back. A dropped frame also passes the next-frame slot, so that its pop
-keeps its place. LOOP_MAX records the longest such interval seen.
+keeps its place. LOOP_MAX records the longest such interval seen, counted from
+the cycle of the fill update to the cycle of the decision.
+
+When a frame taken into its context reaches or crosses the end of the codeword,
+no further frame is picked for that codeword, which closes when the frame's
+bytes reach its end.
 
 7 Marking
 =========
@@ -257,8 +264,9 @@ sojourn is at least STEP_THRESH.
 The random source is a 32-bit linear-feedback shift register with state ``s``.
 One shift is ``s <= {s[30:0], s[31] ^ s[21] ^ s[1] ^ s[0]}``. Each decision uses
 ``r = s[15:0]`` and then advances the register by exactly sixteen shifts, so the
-values of consecutive decisions share no bits. Every decision advances it,
-whatever its class and probability. The state resets to 0x6A09_E667, a write to
+values of consecutive decisions share no bits. Every decision on a picked frame
+advances it, whatever its class, probability and outcome. A frame pick that
+finds no eligible queue is not a decision and leaves it alone. The state resets to 0x6A09_E667, a write to
 LFSR loads it, and a write of zero is refused.
 
 7.3 Decision
@@ -277,9 +285,12 @@ frames count in MARKS and dropped frames in DROPS.
 ==========
 
 Once the block is enabled and SWEEP_GAP is not zero, the sweep updates one ASF
-every SWEEP_GAP cycles, in ASF order 0 to 511 and round again. If an update is
-still in progress when the gap expires, the next starts as soon as it ends. For
-ASF ``a`` with classic queue ``qc`` and low-latency queue ``ql``:
+every SWEEP_GAP cycles, in ASF order 0 to 511 and round again, starting with
+ASF 0. The first update starts at once. If an update is still in progress when
+the gap expires, the next starts as soon as it ends, and several expiries
+during one update start only one. A new SWEEP_GAP applies from the next
+expiry. An update takes about 14 cycles. For ASF ``a`` with classic queue ``qc``
+and low-latency queue ``ql``:
 
 .. code-block:: text
 
@@ -294,7 +305,10 @@ ASF ``a`` with classic queue ``qc`` and low-latency queue ``ql``:
 The sweep writes the classic word with ``p_classic``, ``p_base`` and ``delay`` as
 the new previous delay, and the low-latency word with ``p_coupled``. The two words
 lie in different banks. The head descriptor is read from the descriptor cache at
-the lowest priority, and the count and head are taken when the read is made.
+the lowest priority. The count and head are sampled at most three cycles before
+that read, and ``ts_time`` when its data arrive, so a pick in those cycles can
+give the delay of the frame just picked. The PI arithmetic uses full-precision
+signed differences.
 
 9 Packer
 ========
@@ -318,7 +332,10 @@ When a frame is marked, bits 1:0 of the TOS byte at ``ecn_offset`` (bit 0 taken
 as 1) are set to 11 (CE), and the IPv4 header checksum, whose high byte is at
 ``ecn_offset + 9`` and low byte at ``ecn_offset + 10``, is updated incrementally as
 ``HC' = ~(~HC + d)`` in ones' complement arithmetic, where ``d`` is 3 minus the old
-ECN value. A byte position beyond the frame's length is left alone.
+ECN value. A byte position beyond the frame's length is left alone. When the
+TOS byte lies beyond the length nothing is rewritten. When only the high byte
+of the checksum lies within the frame, it is computed from the two bytes in
+the payload word and written alone.
 
 The CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial value
 0xFFFFFFFF, final complement) is computed over the frame as sent, and its four
@@ -342,7 +359,8 @@ of the first frame that starts in it, or 0x7FF when no frame starts in it.
 When the frame pick finds no eligible queue for the codeword's profile, the
 rest of the codeword is filled with bytes of 0xFF and the codeword is closed.
 Fill only ever follows the end of a frame and its CRC, so the next codeword of
-that profile starts with a new frame.
+that profile starts with a new frame. If the first pick of a codeword finds no
+eligible queue, the codeword is all fill and its first-frame pointer is 0x7FF.
 
 9.5 Bursts and contexts
 -----------------------
@@ -370,9 +388,10 @@ high and ``phy_rd_profile`` and ``phy_rd_ffp`` carry the codeword's profile and
 first-frame pointer, and they are zero on other words. When the channel has no
 readable word, ``phy_rd_valid`` is low and the other outputs are zero.
 
-The PHY reads any one ring at most every other cycle. A second request for the
-same channel in the next cycle is answered with ``phy_rd_valid`` low and does not
-advance the ring. A PHY read always wins its ring's port.
+The PHY reads any one ring at most every other cycle. A request for the same
+channel as the request of the cycle before, whether that one was served or not,
+is answered with ``phy_rd_valid`` low and does not advance the ring. A PHY read
+always wins its ring's port.
 
 11 Register port
 ================
@@ -387,8 +406,12 @@ and holds them until ``csr_ack`` is high. The block raises ``csr_ack`` with
 lowers ``csr_ack``, and the next request may start once ``csr_ack`` is low.
 
 ``csr_error`` is set when an access is refused: during a core reset and its clear
-pass, for an unmapped address, and for a write that a register refuses. A
-refused write changes nothing, and a refused read returns zero.
+pass, for an unmapped address, for a write to a read-only register, and for a
+write that a register refuses. A refused write changes nothing, and a refused
+read returns zero. Writes return zero read data. The reserved revision-B
+address accepts writes without effect. Counters count in the cycle after their
+event, and a write to QSTATE_SEL is acknowledged once QSTATE_LO and QSTATE_HI
+hold the selected word.
 
 11.2 Register map
 -----------------
@@ -424,9 +447,9 @@ unused bits read as zero, and the counters wrap.
    0x200-0x3FF    BIND             RW      0x00000000    [2:0] profile of ASF (address - 0x200)
    =============  ===============  ======  ============  ===========================================
 
-A BIND write is refused when either queue of the ASF has a cached descriptor,
-or when the value is not below PROFILES. A write to QSTATE_SEL loads
-QSTATE_LO and QSTATE_HI before the next access can complete. Registers in the
+A BIND write is refused when either queue of the ASF has a cached descriptor
+(a count that is not zero), or when the written 32-bit value is not below
+PROFILES. Descriptors still in the link FIFO do not count. Registers in the
 core_clk domain are cleared by a core reset only.
 
 12 Floorplan
@@ -437,11 +460,11 @@ utilisation from the first synthesis and fixed at RTL freeze. With ``M`` the
 macro area and ``C`` the standard-cell area, the core area is ``(M + C) / 0.52``,
 its height is ``sqrt((M + C) / 1.04)`` and its width twice that. Twenty macros of
 16.72 by 42.0 um give ``M`` = 14,045 um2. The planning estimate of ``C`` = 7,500
-um2 gives a core of about 288 by 144 um, and the figure from the first
-synthesis is recorded in the runs table.
+um2 gave about 288 by 144 um. The synthesis at PROFILES = 2 (run 02) gives
+``C`` = 13,767 um2 and a core of 327.24 by 163.62 um.
 
 The macros sit in two bands of ten, flush with the north and south core edges.
-Each band holds five back-to-back pairs with channels of about 20 um between
+Each band holds five back-to-back pairs with channels of about 30 um between
 them. The left macro of a pair is placed R0, with its pins facing west, and the
 right one MY, with its pins facing east. From west to east the pairs hold the
 queue-state banks, the descriptor banks in two pairs, and the rings in two
@@ -455,12 +478,12 @@ and rings 0 to 3 (service group 0), and the south band the rest.
    ===============================  ===========
    West strip (port registers)      15
    Five macro pairs (5 x 33.44)     167.2
-   Four pair channels (4 x 20)      80
+   Four pair channels (4 x 30.0)    120.0
    East strip                       25
-   Total                            287.2
+   Total                            327.2
    ===============================  ===========
 
-Vertically the two bands of 42 um leave a channel of about 60 um. It carries
+Vertically the two bands of 42 um leave a channel of about 80 um. It carries
 the payload path from the west pins to the packer under the rings, with a
 register stage part way, and holds the scheduler and marking logic under the
 descriptor banks. The descriptor read data come down the pair channels into the

@@ -7,7 +7,7 @@ package cwp_model;
   // Sizes and codes
   // ---------------------------------------------------------------
   localparam int CHANNELS    = 8;
-  localparam int PROFILES    = 4;
+  localparam int PROFILES    = 2;
   localparam int ASFS        = 512;
   localparam int QUEUES      = 1024;
   localparam int CW_BYTES    = 1776;

@@ -207,6 +207,7 @@ module cwp_tb;
   int          qm_hold_id;
   logic [63:0] qm_hold_desc;
   int          qm_gap_pct;
+  int          qm_depth;
   int          inject_queue[$];
   logic [63:0] inject_desc[$];
   int          inject_id[$];
@@ -241,6 +242,7 @@ module cwp_tb;
   int          pb_margin;
   longint      pb_pause_until;
   bit          stray_counting;
+  int          stray_words;
   int          pb_bad_requests;
 
   // PHY
@@ -306,6 +308,10 @@ module cwp_tb;
     qm_hold_id       = -1;
     qm_hold_desc     = 64'h0;
     qm_gap_pct       = 0;
+    // A depth above two breaks the link rule on purpose, so that the
+    // assertion in qm_transfer can be seen to fail
+    qm_depth         = 2;
+    void'($value$plusargs("qm_depth=%d", qm_depth));
     injected         = 0;
     gen_cap_pct      = 80;
     gen_short_pct    = 0;
@@ -321,6 +327,7 @@ module cwp_tb;
     pb_margin        = 0;
     pb_pause_until   = 0;
     stray_counting   = 0;
+    stray_words      = 0;
     pb_bad_requests  = 0;
     phy_mode         = PHY_RR;
     phy_skip         = 8'h00;
@@ -490,9 +497,9 @@ module cwp_tb;
     end
   endfunction
 
-  // Creates frames while the queue holds fewer than two unpopped descriptors
+  // Creates frames while the queue holds fewer than qm_depth unpopped descriptors
   function automatic void qm_refill(int q);
-    while (qm_supply[q] > 0 && qm_out[q].size() + qm_pend[q].size() < 2) begin
+    while (qm_supply[q] > 0 && qm_out[q].size() + qm_pend[q].size() < qm_depth) begin
       int id;
       id = create_frame(q, -1);
       qm_pend[q].push_back(id);
@@ -746,6 +753,12 @@ module cwp_tb;
     int cum;
     pb_rvalid <= 1'b0;
     pb_rdata  <= {rnd(), rnd()};
+    if (stray_words > 0 && pbq_addr.size() == 0) begin
+      pb_rvalid <= 1'b1;
+      stray_words--;
+      sb_stray++;
+      return;
+    end
     if (pbq_addr.size() == 0 || cycle < pb_pause_until) return;
     forced = 0;
     cum    = 0;

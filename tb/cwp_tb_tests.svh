@@ -16,13 +16,13 @@
       "workload":      return 75000.0;
       "core_reset":    return 60000.0;
       "cfg_reset":     return 41000.0;
-      "registers":     return 37000.0;
+      "registers":     return 210000.0;
       "bank_conflict": return 49000.0;
-      "sweep":         return 71000.0;
+      "sweep":         return 120000.0;
       "split":         return 51000.0;
       "marking":       return 55000.0;
       "drop_order":    return 45000.0;
-      "picks":         return 50000.0;
+      "picks":         return 60000.0;
       default:         return 35000.0;
     endcase
   endfunction
@@ -38,32 +38,54 @@
                                                         what, qm_live, undelivered));
   endtask
 
-  // Fills the ring of a channel that the PHY does not read with two long
-  // frames, so that the channel stops in the middle of a codeword of
-  // profile 0 and the queues of its other profiles stay cached. No other
-  // traffic may run, since RING_WORDS tells when the ring is full.
-  task automatic stall_channel(int chan, int flow);
-    int          q;
+  // Fills the rings of channels that the PHY does not read with two long
+  // frames each, so that the channels stop in the middle of a codeword of
+  // profile 0 and the queues of their other profiles stay cached. No other
+  // traffic may run, since RING_WORDS tells when the rings are full.
+  task automatic stall_channels(logic [7:0] chans, int flow);
+    logic [31:0] start_count;
     logic [31:0] first_count;
     logic [31:0] next_count;
     longint      t;
-    phy_skip[chan] = 1'b1;
-    q = queue_of(asf_of(chan, flow), 0);
-    gen_len_list[q].push_back(2047);
-    gen_len_list[q].push_back(2047);
-    supply(q, 2);
+    csr_read(A_RING_WORDS, start_count);
+    for (int c = 0; c < CHANNELS; c++) begin
+      int q;
+      if (!chans[c]) continue;
+      phy_skip[c] = 1'b1;
+      q = queue_of(asf_of(c, flow), 0);
+      gen_len_list[q].push_back(2047);
+      gen_len_list[q].push_back(2047);
+      supply(q, 2);
+    end
     t = cycle;
-    csr_read(A_RING_WORDS, first_count);
+    first_count = start_count;
     forever begin
       wait_cycles(200);
       csr_read(A_RING_WORDS, next_count);
-      if (next_count == first_count && next_count >= CW_WORDS) break;
+      if (next_count == first_count && next_count - start_count >= $countones(chans) * CW_WORDS) break;
       first_count = next_count;
       if (cycle > t + 4000) begin
-        fail($sformatf("channel %0d did not fill its ring (%0d words written)", chan, next_count));
+        fail($sformatf("channels 0x%02h did not fill their rings (%0d words written)", chans, next_count - start_count));
         break;
       end
     end
+  endtask
+
+  task automatic stall_channel(int chan, int flow);
+    stall_channels(8'(1 << chan), flow);
+  endtask
+
+  function automatic int popped_frames(int q);
+    int n;
+    n = 0;
+    foreach (frames[i]) if (frames[i].queue == 10'(q) && frames[i].popped) n++;
+    return n;
+  endfunction
+
+  task automatic supply_sized(int q, int len_lo, int len_hi, int n);
+    gen_len_lo[q] = len_lo;
+    gen_len_hi[q] = len_hi;
+    supply(q, n);
   endtask
 
   task automatic traffic(int chan_lo, int chan_hi, int flows, int len_lo, int len_hi, int n);
@@ -93,6 +115,8 @@
     longint      p2;
     real         gbps;
     longint      diff;
+    int          window_start[CHANNELS*8];
+    logic [63:0] flows_bound;
     power_on();
     for (int c = 0; c < CHANNELS; c++) begin
       for (int f = 0; f < 8; f++) bind_asf(asf_of(c, f), f % PROFILES);
@@ -108,11 +132,22 @@
     // Steady-state window
     c1 = cycle;
     p1 = phy_words;
+    foreach (window_start[k]) window_start[k] = parser.starts[k].size();
     csr_read(A_RING_WORDS, r1);
     wait_cycles(8000);
     c2 = cycle;
     p2 = phy_words;
     csr_read(A_RING_WORDS, r2);
+
+    // Flow picks of every channel and profile, every queue eligible
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int p = 0; p < PROFILES; p++) begin
+        flows_bound = 0;
+        for (int f = 0; f < 64; f++) flows_bound[f] = (bind_shadow[asf_of(c, f)] == p);
+        check_flow_picks(c, p, flows_bound, flows_bound, int'(shadow[A_LL_WEIGHT]), window_start[c*8 + p], 1000);
+      end
+    end
+
     gbps = real'(r2 - r1) * 64.0 * 0.9 / real'(c2 - c1);
     $display("window of %0d cycles: RING_WORDS rose by %0d, the PHY read %0d words, ring occupancy %0d then %0d words",
              c2 - c1, r2 - r1, p2 - p1, longint'(r1) - p1, longint'(r2) - p2);
@@ -155,7 +190,7 @@
     int          nonzero;
     power_on();
     for (int c = 0; c < CHANNELS; c++) begin
-      for (int f = 1; f < 4; f++) bind_asf(asf_of(c, (16 * f + 5 * c) % 64), f);
+      for (int f = 1; f < 4; f++) bind_asf(asf_of(c, (16 * f + 5 * c) % 64), 1 + f % (PROFILES - 1));
     end
 
     // The sweep leaves a nonzero previous delay in every backlogged queue's word
@@ -223,7 +258,7 @@
     end
     csr_expect(A_STATUS, 32'h1, "after core reset");
     for (int c = 0; c < CHANNELS; c++) begin
-      csr_expect(A_BIND + 10'(asf_of(c, (16 + 5 * c) % 64)), 32'h0, "BIND after core reset");
+      for (int f = 1; f < 4; f++) csr_expect(A_BIND + 10'(asf_of(c, (16 * f + 5 * c) % 64)), 32'h0, "BIND after core reset");
     end
     foreach (checked[i]) begin
       read_qstate(checked[i], word);
@@ -236,9 +271,9 @@
     $display("stray payload words returned after the reset: %0d", sb_stray);
     csr_expect(A_STRAY, 32'(sb_stray), "STRAY_RETURNS after the reset");
     for (int c = 0; c < CHANNELS; c++) begin
-      for (int f = 1; f < 4; f++) bind_asf(asf_of(c, (16 * f + 5 * c) % 64), f);
+      for (int f = 1; f < 4; f++) bind_asf(asf_of(c, (16 * f + 5 * c) % 64), 1 + f % (PROFILES - 1));
     end
-    bind_asf(asf_of(5, 50), 2);
+    bind_asf(asf_of(5, 50), PROFILES - 1);
     enable_block();
     wait_cycles(2500);
     drain(20000);
@@ -335,6 +370,7 @@
     bit          err;
     int          unmapped[$];
     logic [9:0]  rw[$];
+    bit          neighbour[logic [9:0]];
     power_on();
 
     // Reset values
@@ -391,17 +427,27 @@
     csr_expect(A_CTRL, 32'h0, "CTRL after a write of zero");
 
     // BIND decode and refusal of values not below PROFILES
-    for (int k = 0; k < 9; k++) begin
-      bind_asf(1 << k, (k % 3) + 1);
-      bind_asf(~(1 << k) & 'h1FF, 3 - (k % 3));
+    // Each address and its complement hold opposite values, then the values swap
+    for (int swap = 0; swap < 2; swap++) begin
+      for (int k = 0; k < 9; k++) begin
+        bind_asf(1 << k, (k + swap) % 2);
+        bind_asf(~(1 << k) & 'h1FF, (k + swap + 1) % 2);
+      end
+      for (int k = 0; k < 9; k++) begin
+        csr_expect(A_BIND + 10'(1 << k), 32'((k + swap) % 2), "BIND decode");
+        csr_expect(A_BIND + 10'(~(1 << k) & 'h1FF), 32'((k + swap + 1) % 2), "BIND decode");
+      end
+      csr_expect(A_BIND, 32'h0, "BIND of ASF 0, never written");
     end
-    for (int k = 0; k < 9; k++) begin
-      csr_expect(A_BIND + 10'(1 << k), 32'((k % 3) + 1), "BIND decode");
-      csr_expect(A_BIND + 10'(~(1 << k) & 'h1FF), 32'(3 - (k % 3)), "BIND decode");
-    end
-    bind_asf('h1A5, 3);
-    for (int v = 4; v < 8; v++) csr_write_refused(A_BIND + 10'h1A5, 32'(v), "BIND value not below PROFILES");
-    csr_expect(A_BIND + 10'h1A5, 32'h3, "BIND after refused values");
+    bind_asf('h1A5, PROFILES - 1);
+    for (int v = PROFILES; v < 8; v++) csr_write_refused(A_BIND + 10'h1A5, 32'(v), "BIND value not below PROFILES");
+    csr_expect(A_BIND + 10'h1A5, 32'(PROFILES - 1), "BIND after refused values");
+
+    // Payload returns with none outstanding, enough to carry into bit 16
+    stray_words = 65600;
+    while (stray_words > 0) @(posedge core_clk);
+    wait_cycles(4);
+    csr_expect(A_STRAY, 32'(sb_stray), "STRAY_RETURNS after payload returns with none outstanding");
 
     // Traffic with the bindings above
     enable_block();
@@ -424,6 +470,23 @@
     read_qstate(queue_of('h0F0, 0), word);
     if (word != 0) fail($sformatf("queue-state word of an idle queue is 0x%016h", word));
     drain(30000);
+
+    // Unmapped addresses one bit away from a register, with the counters nonzero
+    for (int a = 0; a <= 'h1A; a++) begin
+      if (!reg_mapped(10'(a))) continue;
+      for (int b = 0; b < 9; b++) begin
+        logic [9:0] n;
+        n = 10'(a) ^ 10'(1 << b);
+        if (!reg_mapped(n)) neighbour[n] = 1;
+      end
+    end
+    foreach (neighbour[n]) begin
+      csr_access(0, n, 32'h0, data, err);
+      if (!err || data != 0) fail($sformatf("read of unmapped 0x%03h after traffic: error %0d data 0x%08h", n, err, data));
+    end
+
+    // Every ASF's binding is accepted with its queues empty
+    for (int a = 0; a < ASFS; a++) bind_asf(a, (a % 3 == 1) ? 1 : 0);
     final_checks();
   endtask
 
@@ -441,8 +504,8 @@
     b  = asf_of(6, 9);
     b2 = asf_of(6, 33);
     z  = queue_of(asf_of(1, 50), 0);
-    bind_asf(b, 2);
-    bind_asf(b2, 3);
+    bind_asf(b, 1);
+    bind_asf(b2, 1);
     enable_block();
     stall_channel(6, 0);
     traffic(0, 5, 3, 40, 400, 1000);
@@ -450,10 +513,10 @@
     supply(queue_of(b, 0), 2);
     supply(queue_of(b2, 1), 1);
     wait_cycles(300);
-    csr_write_refused(A_BIND + 10'(b), 32'h1, "BIND of an ASF whose classic queue holds descriptors");
-    csr_write_refused(A_BIND + 10'(b2), 32'h1, "BIND of an ASF whose low-latency queue holds a descriptor");
-    csr_expect(A_BIND + 10'(b), 32'h2, "BIND after refusal");
-    csr_expect(A_BIND + 10'(b2), 32'h3, "BIND after refusal");
+    csr_write_refused(A_BIND + 10'(b), 32'h0, "BIND of an ASF whose classic queue holds descriptors");
+    csr_write_refused(A_BIND + 10'(b2), 32'h0, "BIND of an ASF whose low-latency queue holds a descriptor");
+    csr_expect(A_BIND + 10'(b), 32'h1, "BIND after refusal");
+    csr_expect(A_BIND + 10'(b2), 32'h1, "BIND after refusal");
 
     // A third descriptor for a queue with two unpopped
     id = create_frame(queue_of(b, 0), 100);
@@ -475,7 +538,7 @@
     for (int q = 0; q < QUEUES; q++) qm_supply[q] = 0;
     phy_skip[6] = 1'b0;
     wait_idle(15000, "credit");
-    bind_asf(b, 1);
+    bind_asf(b, 0);
     bind_asf(b2, 0);
     supply(queue_of(b, 1), 4);
     supply(queue_of(b2, 0), 4);
@@ -544,7 +607,7 @@
     delay[2] = 'h2000;
     delay[3] = 'h03FF;
     foreach (sweep_asf[s]) begin
-      bind_asf(sweep_asf[s], 2);
+      bind_asf(sweep_asf[s], 1);
       traj[s][0] = '0;
       for (int k = 1; k < 64; k++) traj[s][k] = pi_update(traj[s][k-1], cfg, 1, ts0, ts0 - 16'(delay[s]));
       last_c[s] = 0;
@@ -621,7 +684,62 @@
     wait_cycles(100);
     phy_skip[0] = 1'b0;
     drain(40000);
+    sweep_head_slot(ts0);
     final_checks();
+  endtask
+
+  // The sweep's delay comes from the head descriptor. The classic queues
+  // of every sixteenth ASF are left with the head in slot 1 and a later
+  // descriptor of another sojourn in slot 0.
+  task automatic sweep_head_slot(logic [15:0] ts0);
+    int          heads[$];
+    longint      t;
+    int          wrong;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int g = 0; g < 4; g++) begin
+        int a;
+        int q;
+        a = asf_of(c, 16 * g);
+        q = queue_of(a, 0);
+        heads.push_back(q);
+        bind_asf(a, 1);
+        // The head slot alternates with each pick
+        if (popped_frames(q) % 2 == 0) supply_sized(q, 64, 64, 1);
+      end
+    end
+    drain(20000);
+    stall_channels(8'hFF, 8);
+    foreach (heads[i]) begin
+      int q;
+      q = heads[i];
+      if (popped_frames(q) % 2 != 1) fail($sformatf("bench: queue %0d head slot not moved to 1", q));
+      gen_enq_list[q].push_back(int'(ts0) - 'h100 - 8 * i);
+      gen_enq_list[q].push_back(int'(ts0) - 'h300 - 8 * i);
+      q_p_known[q] = 0;
+      supply_sized(q, 64, 64, 2);
+    end
+    wait_cycles(300);
+    csr_write_ok(A_SWEEP_GAP, 32'h1);
+    t = cycle;
+    wait_cycles(3000);
+    do begin
+      wait_cycles(1000);
+      wrong = 0;
+      foreach (heads[i]) begin
+        logic [31:0] high;
+        csr_write_ok(A_QSTATE_SEL, 32'(heads[i]));
+        csr_read(A_QSTATE_HI, high);
+        if (high[15:0] != 16'('h100 + 8 * i)) begin
+          wrong++;
+          if (cycle > t + 20000) fail($sformatf("queue %0d: previous delay 0x%04h, expected the head's sojourn 0x%04h",
+                                                heads[i], high[15:0], 'h100 + 8 * i));
+        end
+      end
+      if (verbose) $display("sweep head slot: %0d of %0d words not yet updated at cycle %0d", wrong, heads.size(), cycle);
+    end while (wrong > 0 && cycle <= t + 20000);
+    csr_write_ok(A_SWEEP_GAP, 32'h0);
+    wait_cycles(100);
+    drain(40000);
   endtask
 
   // ---------------------------------------------------------------
@@ -642,8 +760,8 @@
     s5l = asf_of(5, 2);
     fit = asf_of(6, 12);
     bind_asf(a, 1);
-    bind_asf(b, 3);
-    bind_asf(s4, 2);
+    bind_asf(b, 0);
+    bind_asf(s4, 1);
     bind_asf(s5c, 0);
     bind_asf(s5l, 1);
     bind_asf(fit, 0);
@@ -655,7 +773,7 @@
     end
     enable_block();
 
-    // Low-latency backlog on profile 1, classic on profile 3
+    // Low-latency backlog on profile 1, classic on profile 0
     supply(queue_of(a, 1), 3);
     supply(queue_of(b, 0), 3);
     // Frames that end at or next to a codeword boundary
@@ -663,7 +781,7 @@
     supply(queue_of(fit, 0), 10);
     wait_idle(16000, "split first phase");
 
-    // Low-latency backlog moves to profile 3
+    // Low-latency backlog moves to profile 0
     supply(queue_of(b, 1), 3);
     supply(queue_of(a, 0), 3);
     // A split low-latency frame among classic backlog
@@ -691,7 +809,7 @@
   // ---------------------------------------------------------------
   task automatic t_one_ring();
     power_on();
-    for (int f = 0; f < 4; f++) bind_asf(asf_of(3, f), f);
+    for (int f = 0; f < 4; f++) bind_asf(asf_of(3, f), f % PROFILES);
     phy_mode = PHY_LIST;
     phy_list = '{3, 0, 3, 1, 3, 2, 3, 4, 3, 5, 3, 6, 3, 7};
     phy_b2b_pct = 4;
@@ -736,7 +854,7 @@
     csr_write_ok(A_STEP_THRESH, 32'h0100);
     bind_asf(a1, 1);
     bind_asf(a2, 1);
-    bind_asf(bq, 2);
+    bind_asf(bq, 1);
     enable_block();
     stall_channel(0, 0);
 
@@ -828,6 +946,8 @@
     int          a2;
     int          bq;
     int          thresh;
+    // Timestamps here and in drop_order are complements, so every ts_time bit is seen at both levels
+    ts_value = 16'h6A5C;
     power_on();
     setup_probabilities(a1, a2, bq);
     thresh = 16'h0100;
@@ -868,6 +988,7 @@
     int a2;
     int bq;
     int q;
+    ts_value = 16'h95A3;
     power_on();
     setup_probabilities(a1, a2, bq);
     pb_lat_lo = 40;
@@ -942,9 +1063,10 @@
     int            seq[$];
     int            i0;
     seq = parser.profiles_seen[chan];
+    if (verbose) $display("channel %0d codeword profiles %p", chan, seq);
     i0 = -1;
     foreach (seq[i]) begin
-      if (i >= skip && !l_set[seq[i]]) begin
+      if (i >= skip && (!l_set[seq[i]] || l_set == a_set)) begin
         i0 = i;
         break;
       end
@@ -980,7 +1102,7 @@
     lq = 0;
     cq = 0;
     phy_mode = PHY_LIST;
-    phy_list = '{0, 1};
+    phy_list = '{0, 1, 4, 5};
 
     // Channel 0, profile 0: eight flows of each class
     foreach (flows[i]) begin
@@ -993,30 +1115,33 @@
       supply(q, 6);
     end
 
-    // Channel 1: classic on profile 0, low latency on profiles 1 and 3
+    // Channel 1: classic on profile 0, low latency on profile 1
     for (int f = 0; f < 4; f++) begin
       bind_asf(asf_of(1, 10 + f), 1);
-      bind_asf(asf_of(1, 20 + f), 3);
+      supply_sized(queue_of(asf_of(1, f), 0), 350, 450, 4);
+      supply_sized(queue_of(asf_of(1, 10 + f), 1), 350, 450, 10);
     end
+
+    // Channel 4: low latency on both profiles, classic beside it on profile 0
     for (int f = 0; f < 4; f++) begin
-      int q;
-      q = queue_of(asf_of(1, f), 0);
-      gen_len_lo[q] = 350;
-      gen_len_hi[q] = 450;
-      supply(q, 3);
-      q = queue_of(asf_of(1, 10 + f), 1);
-      gen_len_lo[q] = 350;
-      gen_len_hi[q] = 450;
-      supply(q, 6);
-      q = queue_of(asf_of(1, 20 + f), 1);
-      gen_len_lo[q] = 350;
-      gen_len_hi[q] = 450;
-      supply(q, 3);
+      bind_asf(asf_of(4, 10 + f), 1);
+      supply_sized(queue_of(asf_of(4, f), 1), 350, 450, 6);
+      supply_sized(queue_of(asf_of(4, 4 + f), 0), 350, 450, 2);
+      supply_sized(queue_of(asf_of(4, 10 + f), 1), 350, 450, 7);
+    end
+
+    // Channel 5: low latency on profile 0, classic on profile 1
+    for (int f = 0; f < 4; f++) begin
+      bind_asf(asf_of(5, 10 + f), 1);
+      supply_sized(queue_of(asf_of(5, f), 1), 350, 450, 10);
+      supply_sized(queue_of(asf_of(5, 10 + f), 0), 350, 450, 4);
     end
     enable_block();
-    wait_idle(16000, "picks with LL_WEIGHT 3");
+    wait_idle(30000, "picks with LL_WEIGHT 3");
     check_flow_picks(0, 0, lq, cq, 3, 16, 80);
-    check_profile_picks(1, 8'b1010, 8'b1011, 3, 1, 7);
+    check_profile_picks(1, 8'b10, 8'b11, 3, 1, 7);
+    check_profile_picks(4, 8'b11, 8'b11, 3, 2, 8);
+    check_profile_picks(5, 8'b01, 8'b11, 3, 1, 7);
 
     // LL_WEIGHT 0: classic precedence, channels 2 and 3
     csr_write_ok(A_LL_WEIGHT, 32'h0);
