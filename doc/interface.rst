@@ -13,46 +13,46 @@ edge, where the PHY abuts).
 
 .. table:: Port list
 
-   ===================  ===  =====  =========  =====  ==============  =========================================
-   Port                 Dir  Width  Clock      Edge   Budget (ps)     Function
-   ===================  ===  =====  =========  =====  ==============  =========================================
-   core_clk             in   1      (clock)    south                  core clock, 900 MHz
-   core_rst_n           in   1      async      south                  core reset, active low
-   cfg_clk              in   1      (clock)    north                  register-port clock, 200 MHz
-   cfg_rst_n            in   1      async      north                  register-port reset, active low
-   dl_valid             in   1      core_clk   west   450 in          descriptor valid
-   dl_ready             out  1      core_clk   west   450 out         descriptor FIFO has room
-   dl_queue             in   10     core_clk   west   450 in          queue number {asf, ll}
-   dl_desc              in   64     core_clk   west   450 in          descriptor
-   dl_pop_valid         out  1      core_clk   west   450 out         pop of one descriptor
-   dl_pop_queue         out  10     core_clk   west   450 out         queue of the pop
-   dl_pop_drop          out  1      core_clk   west   450 out         the popped frame was dropped
-   dl_resync            out  1      core_clk   west   450 out         restart from the oldest unpopped descriptor
-   pb_req_valid         out  1      core_clk   west   500 out         payload request
-   pb_req_addr          out  26     core_clk   west   500 out         first word address
-   pb_req_words         out  3      core_clk   west   500 out         words minus one
-   pb_rvalid            in   1      core_clk   west   500 in          payload return word valid
-   pb_rdata             in   64     core_clk   west   500 in          payload return word
-   phy_rd_req           in   1      core_clk   east   400 in          ring read request
-   phy_rd_chan          in   3      core_clk   east   400 in          channel to read
-   phy_rd_valid         out  1      core_clk   east   390 out         read word valid
-   phy_rd_first         out  1      core_clk   east   390 out         first word of a codeword
-   phy_rd_profile       out  3      core_clk   east   390 out         codeword profile, on the first word
-   phy_rd_ffp           out  11     core_clk   east   390 out         first-frame pointer, on the first word
-   phy_rd_data          out  64     core_clk   east   390 out         codeword word
-   ts_time              in   16     core_clk   north  450 in          DOCSIS timestamp bits 19 to 4
-   csr_req              in   1      cfg_clk    north  2,500 in        register request
-   csr_write            in   1      cfg_clk    north  2,500 in        write when high
-   csr_addr             in   10     cfg_clk    north  2,500 in        word address
-   csr_wdata            in   32     cfg_clk    north  2,500 in        write data
-   csr_ack              out  1      cfg_clk    north  2,500 out       acknowledge
-   csr_error            out  1      cfg_clk    north  2,500 out       access refused
-   csr_rdata            out  32     cfg_clk    north  2,500 out       read data
-   scan_en              in   1      (static)   south  3,000 in shift  scan shift enable
-   scan_mode            in   1      (static)   south  3,000 in shift  scan mode
-   scan_in              in   16     core_clk   south  3,000 in shift  chain inputs
-   scan_out             out  16     core_clk   south  3,000 out shift chain outputs
-   ===================  ===  =====  =========  =====  ==============  =========================================
+   ===================  ===  =====  =========  =====  ================  =========================================
+   Port                 Dir  Width  Clock      Edge   Budget (ps)       Function
+   ===================  ===  =====  =========  =====  ================  =========================================
+   core_clk             in   1      (clock)    south                    core clock, 900 MHz
+   core_rst_n           in   1      async      south                    core reset, active low
+   cfg_clk              in   1      (clock)    north                    register-port clock, 200 MHz
+   cfg_rst_n            in   1      async      north                    register-port reset, active low
+   dl_valid             in   1      core_clk   west   450 in            descriptor valid
+   dl_ready             out  1      core_clk   west   450 out           descriptor FIFO has room
+   dl_queue             in   10     core_clk   west   450 in            queue number {asf, ll}
+   dl_desc              in   64     core_clk   west   450 in            descriptor
+   dl_pop_valid         out  1      core_clk   west   450 out           pop of one descriptor
+   dl_pop_queue         out  10     core_clk   west   450 out           queue of the pop
+   dl_pop_drop          out  1      core_clk   west   450 out           the popped frame was dropped
+   dl_resync            out  1      core_clk   west   450 out           restart from the oldest unpopped descriptor
+   pb_req_valid         out  1      core_clk   west   500 out           payload request
+   pb_req_addr          out  26     core_clk   west   500 out           first word address
+   pb_req_words         out  3      core_clk   west   500 out           words minus one
+   pb_rvalid            in   1      core_clk   west   500 in            payload return word valid
+   pb_rdata             in   64     core_clk   west   500 in            payload return word
+   phy_rd_req           in   1      core_clk   east   400 in            ring read request
+   phy_rd_chan          in   3      core_clk   east   400 in            channel to read
+   phy_rd_valid         out  1      core_clk   east   390 out           read word valid
+   phy_rd_first         out  1      core_clk   east   390 out           first word of a codeword
+   phy_rd_profile       out  3      core_clk   east   390 out           codeword profile, on the first word
+   phy_rd_ffp           out  11     core_clk   east   390 out           first-frame pointer, on the first word
+   phy_rd_data          out  64     core_clk   east   390 out           codeword word
+   ts_time              in   16     core_clk   north  450 in            DOCSIS timestamp bits 19 to 4
+   csr_req              in   1      cfg_clk    north  2,500 in          register request
+   csr_write            in   1      cfg_clk    north  2,500 in          write when high
+   csr_addr             in   10     cfg_clk    north  2,500 in          word address
+   csr_wdata            in   32     cfg_clk    north  2,500 in          write data
+   csr_ack              out  1      cfg_clk    north  2,500 out         acknowledge
+   csr_error            out  1      cfg_clk    north  2,500 out         access refused
+   csr_rdata            out  32     cfg_clk    north  2,500 out         read data
+   scan_en              in   1      (static)   south  3,000 in shift    scan shift enable
+   scan_mode            in   1      (static)   south  3,000 in shift    scan mode
+   scan_in              in   16     core_clk   south  3,000 in shift    chain inputs
+   scan_out             out  16     core_clk   south  3,000 out shift   chain outputs
+   ===================  ===  =====  =========  =====  ================  =========================================
 
 The formats, the protocol of each interface and the register map are given in
 the Downhaul-CWP block specification (sections 4, 9.1, 10 and 11).

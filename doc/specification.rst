@@ -493,14 +493,14 @@ block M1 to M4.
 
 .. table:: Pin placement
 
-   ==========================================  =======
-   Ports                                       Edge
-   ==========================================  =======
-   ``dl_*``, ``pb_*``                          west
-   ``phy_*``                                   east
-   ``ts_*``, ``csr_*``, ``cfg_clk``, ``cfg_rst_n``  north
-   ``scan_*``, ``core_clk``, ``core_rst_n``    south
-   ==========================================  =======
+   ================================================  =======
+   Ports                                             Edge
+   ================================================  =======
+   ``dl_*``, ``pb_*``                                west
+   ``phy_*``                                         east
+   ``ts_*``, ``csr_*``, ``cfg_clk``, ``cfg_rst_n``   north
+   ``scan_*``, ``core_clk``, ``core_rst_n``          south
+   ================================================  =======
 
 ``core_clk`` and ``core_rst_n`` sit in the channel between the descriptor pairs
 and the ring pairs of the south band.
