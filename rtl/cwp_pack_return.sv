@@ -341,23 +341,41 @@ module cwp_pack_return
   item_t       e_item;
   logic [63:0] e_data;
 
+  // The TOS byte is at an odd offset, so the checksum's high byte is at an
+  // even one and both checksum bytes lie in one word. The lanes are
+  // selected by constant slices.
   always_comb begin
-    e_next    = r_data;
-    tos_old   = r_data[8 * r_eo_low +: 2];
-    hc_pos    = r_eo_low + 3'd1;
-    hc_value  = {r_data[8 * hc_pos +: 8], r_data[8 * (hc_pos + 3'd1) +: 8]};
+    hc_pos   = r_eo_low + 3'd1;
+    tos_old  = '0;
+    hc_value = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (r_eo_low == 3'(lane)) begin
+        tos_old = r_data[8 * lane +: 2];
+      end
+    end
+    for (int lane = 0; lane < 8; lane += 2) begin
+      if (hc_pos == 3'(lane)) begin
+        hc_value = {r_data[8 * lane +: 8], r_data[8 * lane + 8 +: 8]};
+      end
+    end
     hc_delta  = 2'd3 - ecn_old[r_item.slot];
     hc_sum    = {1'b0, ~hc_value} + {15'b0, hc_delta};
     hc_folded = hc_sum[15:0] + {15'b0, hc_sum[16]};
     hc_new    = ~hc_folded;
-    if (r_tos) begin
-      e_next[8 * r_eo_low +: 2] = 2'b11;
+
+    e_next = r_data;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (r_tos && (r_eo_low == 3'(lane))) begin
+        e_next[8 * lane +: 2] = 2'b11;
+      end
     end
-    if (r_hc & r_hc_high_ok) begin
-      e_next[8 * hc_pos +: 8] = hc_new[15:8];
-    end
-    if (r_hc & r_hc_low_ok) begin
-      e_next[8 * (hc_pos + 3'd1) +: 8] = hc_new[7:0];
+    for (int lane = 0; lane < 8; lane += 2) begin
+      if (r_hc && r_hc_high_ok && (hc_pos == 3'(lane))) begin
+        e_next[8 * lane +: 8] = hc_new[15:8];
+      end
+      if (r_hc && r_hc_low_ok && (hc_pos == 3'(lane))) begin
+        e_next[8 * lane + 8 +: 8] = hc_new[7:0];
+      end
     end
   end
 
