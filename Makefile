@@ -39,3 +39,4 @@ signoff-ci:
 	signoff run signoff/cwp.toml --only lock,design,bench,mutants
 
 -include flow/flow.mk
+-include flow/scan.mk

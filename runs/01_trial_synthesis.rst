@@ -9,13 +9,13 @@ PROFILES = 4 and 2 to see how far the parameter moves the count.
 
 .. table:: Cell counts of the trial synthesis
 
-   ========  ==============================  ===========  ===========  =============
-   PROFILES  Synthesis                       Cells        Flip-flops   Cell area um2
-   ========  ==============================  ===========  ===========  =============
-   4         project flow (ORFS)             106,882      23,033       15,077
-   4         plain Yosys mapping             111,642      about 23,000 not read
-   2         plain Yosys mapping             103,080      about 20,700 not read
-   ========  ==============================  ===========  ===========  =============
+   ========  ===================  =======  ============  =============
+   PROFILES  Synthesis            Cells    Flip-flops    Cell area um2
+   ========  ===================  =======  ============  =============
+   4         project flow (ORFS)  106,882  23,033        15,077
+   4         plain Yosys mapping  111,642  about 23,000  not read
+   2         plain Yosys mapping  103,080  about 20,700  not read
+   ========  ===================  =======  ============  =============
 
 The ORFS report gives, for PROFILES = 4::
 
