@@ -69,15 +69,17 @@ module cwp_ring
   logic [CHANNELS-1:0] read_take;
   logic                accept;
 
-  // A request for the channel read in the previous cycle is refused
-  assign accept = request_q & ~(previous_q & (previous_chan_q == request_chan_q)) &
-                  readable[request_chan_q];
-
+  // A request for the channel read in the previous cycle is refused. Each
+  // ring decides from its own readable flag, so that the ring's pointer
+  // increment does not wait for a multiplexer across all eight rings.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      read_take[c] = accept & (request_chan_q == 3'(c));
+      read_take[c] = request_q & (request_chan_q == 3'(c)) & readable[c] &
+                     ~(previous_q & (previous_chan_q == 3'(c)));
     end
   end
+
+  assign accept = |read_take;
 
   // ---------------------------------------------------------------
   // Rings
