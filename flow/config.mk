@@ -83,6 +83,12 @@ export PRE_CTS_TCL            = $(CWP_FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(CWP_FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# The tree builder balanced the clock gates' branches against the free ones
+# coarsely (272 ps of skew in run 03); -balance_levels keeps the number of
+# levels alike across the gates. CTS_ARGS replaces the flow's own flags,
+# so they are repeated.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_L -balance_levels
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 
@@ -91,3 +97,8 @@ export SETUP_SLACK_MARGIN     = 0
 # ---------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ---------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(CWP_FLOW_DIR)/scripts/final_pre.tcl

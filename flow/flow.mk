@@ -21,10 +21,20 @@ CWP_STAMPS  = $(CWP_WORK)/stamps
 # command line. DFFHQx4 has no scan equivalent.
 CWP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-CWP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# From the clock tree on, hold repair may use the HB delay cells, which the
+# platform's *xp* pattern bars: without them each SRAM input took a chain
+# of about five BUFx2 for the macro's 50 ps of hold (run 03). The list is
+# the platform's bar, written out cell by cell, without HB.
+CWP_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CWP_XP_CELLS := $(sort $(shell grep -ho '^MACRO [A-Za-z0-9_]*' $(CWP_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef \
+                  | awk '{print $$2}' | grep -E 'x1p|xp' | grep -v '^HB'))
+CWP_DONT_USE_LATE = $(CWP_XP_CELLS) SDF* ICG* DFFHQx4_ASAP7*
+
+CWP_ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/config.mk WORK_HOME=$(CWP_WORK) \
-           NUM_CORES=$(CWP_THREADS) CWP_DESIGN_JSON=$(CWP_DESIGN_JSON) \
-           DONT_USE_CELLS='$(CWP_DONT_USE)'
+           NUM_CORES=$(CWP_THREADS) CWP_DESIGN_JSON=$(CWP_DESIGN_JSON)
+CWP_ORFS      = $(CWP_ORFS_BASE) DONT_USE_CELLS='$(CWP_DONT_USE)'
+CWP_ORFS_LATE = $(CWP_ORFS_BASE) DONT_USE_CELLS='$(CWP_DONT_USE_LATE)'
 
 CWP_STAMP    = flow/scripts/stamp.sh
 CWP_SETTINGS = $(CWP_DONT_USE) $(CWP_DESIGN_JSON) $(filter CWP_CELL_AREA_UM2=%,$(MAKEOVERRIDES))
@@ -48,24 +58,32 @@ CWP_PLACE_INPUTS     = $(CWP_RESULTS)/2_floorplan.odb $(CWP_RESULTS)/2_floorplan
                        flow/scripts/supply_connect.tcl
 CWP_PLACE_SECTIONS   = Corners and cells|Floorplan|Placement
 CWP_CTS_INPUTS       = $(CWP_RESULTS)/3_place.odb $(CWP_RESULTS)/3_place.sdc flow/cwp.sdc \
-                       flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+                       flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/spare_cells.tcl
 CWP_CTS_SECTIONS     = Corners and cells|Clock tree
-CWP_ROUTE_INPUTS     = $(CWP_RESULTS)/4_cts.odb $(CWP_RESULTS)/4_cts.sdc
+CWP_GRT_INPUTS       = $(CWP_RESULTS)/4_cts.odb $(CWP_RESULTS)/4_cts.sdc \
+                       $(wildcard flow/scripts/groute_pre.tcl)
+CWP_GRT_SECTIONS     = Corners and cells|Routing
+CWP_ROUTE_INPUTS     = $(CWP_RESULTS)/5_1_grt.odb $(CWP_RESULTS)/5_1_grt.sdc flow/scripts/eco_route.tcl
 CWP_ROUTE_SECTIONS   = Corners and cells|Routing
-CWP_FINAL_INPUTS     = $(CWP_RESULTS)/5_route.odb $(CWP_RESULTS)/5_route.sdc
-CWP_FINAL_SECTIONS   = Corners and cells|Routing
+CWP_FINAL_INPUTS     = $(CWP_RESULTS)/5_route.odb $(CWP_RESULTS)/5_route.sdc flow/scripts/final_pre.tcl
+CWP_FINAL_SECTIONS   = Corners and cells|Routing|Finishing
+CWP_CTS_EXTRA        = $(CWP_DONT_USE_LATE)
+CWP_GRT_EXTRA        = $(CWP_DONT_USE_LATE)
+CWP_ROUTE_EXTRA      = $(CWP_DONT_USE_LATE)
+CWP_FINAL_EXTRA      = $(CWP_DONT_USE_LATE)
 
 CWP_CHECK_INPUTS = flow/check_floorplan.tcl flow/scripts/check_constraints.tcl \
                    flow/scripts/check_placed.tcl flow/scripts/check_supply.tcl \
                    flow/scripts/sdc_warnings.sh flow/scripts/scan_trace.tcl
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad image cwp-force
+.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-bad image image-routed cwp-force
 .DELETE_ON_ERROR:
 
 synth:     $(CWP_RESULTS)/1_synth.odb
 floorplan: $(CWP_STAMPS)/floorplan.checked
 place:     $(CWP_STAMPS)/floorplan.checked $(CWP_STAMPS)/place.checked
 cts:       $(CWP_RESULTS)/4_cts.odb
+grt:       $(CWP_RESULTS)/5_1_grt.odb
 route:     $(CWP_RESULTS)/5_route.odb
 final:     $(CWP_RESULTS)/6_final.odb
 
@@ -75,7 +93,7 @@ CWP_SECTIONS = flow/scripts/config_sections.sh flow/config.mk
 
 $(CWP_STAMPS)/%.sha: cwp-force
 	@mkdir -p $(CWP_STAMPS)
-	@$(CWP_STAMP) $@ '$(CWP_SETTINGS) $(shell $(CWP_SECTIONS) '$(CWP_$(shell echo $* | tr a-z A-Z)_SECTIONS)')' \
+	@$(CWP_STAMP) $@ '$(CWP_SETTINGS) $(CWP_$(shell echo $* | tr a-z A-Z)_EXTRA) $(shell $(CWP_SECTIONS) '$(CWP_$(shell echo $* | tr a-z A-Z)_SECTIONS)')' \
 	  $(CWP_$(shell echo $* | tr a-z A-Z)_INPUTS)
 
 # a stage's hash is taken once the stage before it is current
@@ -83,7 +101,8 @@ $(CWP_STAMPS)/synth.sha:     $(CWP_RESULTS)/1_2_yosys.v
 $(CWP_STAMPS)/floorplan.sha: $(CWP_RESULTS)/1_synth.odb
 $(CWP_STAMPS)/place.sha:     $(CWP_RESULTS)/2_floorplan.odb
 $(CWP_STAMPS)/cts.sha:       $(CWP_RESULTS)/3_place.odb
-$(CWP_STAMPS)/route.sha:     $(CWP_RESULTS)/4_cts.odb
+$(CWP_STAMPS)/grt.sha:       $(CWP_RESULTS)/4_cts.odb
+$(CWP_STAMPS)/route.sha:     $(CWP_RESULTS)/5_1_grt.odb
 $(CWP_STAMPS)/final.sha:     $(CWP_RESULTS)/5_route.odb
 
 # ---------------------------------------------------------------
@@ -103,13 +122,28 @@ $(CWP_RESULTS)/3_place.odb: $(CWP_STAMPS)/place.sha
 	$(CWP_ORFS) do-place
 
 $(CWP_RESULTS)/4_cts.odb: $(CWP_STAMPS)/cts.sha
-	$(CWP_ORFS) do-cts
+	$(CWP_ORFS_LATE) do-cts
+
+# Global routing stops on its own, so that congestion and timing are
+# judged before detailed routing starts.
+$(CWP_RESULTS)/5_1_grt.odb: $(CWP_STAMPS)/grt.sha
+	$(CWP_ORFS_LATE) do-5_1_grt
+
+# Detailed routing runs on more threads than the other stages, pinned so
+# that it repeats exactly. The ECO step then repairs what is left against
+# extracted parasitics, before fill.
+CWP_ROUTE_THREADS ?= 14
 
 $(CWP_RESULTS)/5_route.odb: $(CWP_STAMPS)/route.sha
-	$(CWP_ORFS) do-route
+	$(CWP_ORFS_LATE) NUM_CORES=$(CWP_ROUTE_THREADS) do-5_2_route
+	cp $(CWP_RESULTS)/5_2_route.odb $(CWP_RESULTS)/5_2_route_pre_eco.odb
+	$(CWP_ORFS_LATE) NUM_CORES=$(CWP_ROUTE_THREADS) run RUN_SCRIPT=flow/scripts/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco CWP_ECO_IN=$(CWP_RESULTS)/5_2_route_pre_eco.odb \
+	  CWP_ECO_OUT=$(CWP_RESULTS)/5_2_route.odb
+	$(CWP_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(CWP_RESULTS)/6_final.odb: $(CWP_STAMPS)/final.sha
-	$(CWP_ORFS) do-finish
+	$(CWP_ORFS_LATE) do-finish
 
 # ---------------------------------------------------------------
 # Checks after the stages
@@ -171,8 +205,55 @@ CWP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.le
            asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
            asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 
+image-routed: $(CWP_REPORTS)/cwp_routed.png
+
+$(CWP_REPORTS)/cwp_routed.png: $(CWP_RESULTS)/6_final.odb flow/scripts/layout_image.py
+	@mkdir -p $(dir $@)
+	echo "read_db $<; write_def $(CWP_RESULTS)/6_final_image.def" >$(CWP_WORK)/write_final_def.tcl
+	openroad -no_init -exit -threads $(CWP_THREADS) $(CWP_WORK)/write_final_def.tcl
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(CWP_RESULTS)/6_final_image.def $@ $(CWP_LEFS)
+
 $(CWP_REPORTS)/cwp_placed.png: $(CWP_RESULTS)/3_place.odb flow/scripts/layout_image.py
 	@mkdir -p $(dir $@)
 	echo "read_db $<; write_def $(CWP_RESULTS)/3_place.def" >$(CWP_WORK)/write_def.tcl
 	openroad -no_init -exit -threads $(CWP_THREADS) $(CWP_WORK)/write_def.tcl
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(CWP_RESULTS)/3_place.def $@ $(CWP_LEFS)
+
+# ---------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------
+.PHONY: gds views signoff
+
+gds: $(CWP_RESULTS)/6_final.gds
+
+$(CWP_RESULTS)/6_final.gds: $(CWP_RESULTS)/6_final.odb
+	$(CWP_ORFS_LATE) do-gds
+
+# ---------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------
+# Timing views for each corner come from a session of their own.
+CWP_VIEWS = build/views
+CWP_VIEWS_RUN = $(CWP_ORFS_LATE) run CWP_VIEWS_ODB=$(CWP_RESULTS)/6_final.odb CWP_VIEWS_DIR=$(CWP_VIEWS)
+
+views: $(CWP_RESULTS)/6_final.gds flow/scripts/views.tcl flow/cwp_views.sdc
+	@mkdir -p $(CWP_VIEWS)
+	cp $(CWP_RESULTS)/6_final.gds $(CWP_VIEWS)/cwp.gds
+	$(CWP_VIEWS_RUN) RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_design \
+	  CORNERS=slow CWP_VIEWS_WRITE=design
+	$(CWP_VIEWS_RUN) RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  CORNERS=slow CWP_VIEWS_WRITE=timing
+	$(CWP_VIEWS_RUN) RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  CORNERS=fast CWP_VIEWS_WRITE=timing
+
+# ---------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------
+# The project's own checks run first, then every group of sign-off in
+# both modes on the final database and GDS.
+signoff: test check-floorplan-bad $(CWP_STAMPS)/place.checked $(CWP_RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/cwp.toml --out build/signoff/cwp -j $(CWP_THREADS) | tee build/signoff_cwp.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

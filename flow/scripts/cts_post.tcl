@@ -5,10 +5,14 @@
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------
-# SRAM clock pins to the nearest register leaf
+# SRAM clock buffers at the register leaf level
 # ---------------------------------------------------------------
-# The leaves are the nets, below the SRAM's own clock net, whose buffer was
-# added by the tree builder and which clock registers.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from
+# the net that feeds the nearest register leaf buffer, so that it is
+# clocked like the flops of that leaf. Hung on a leaf net directly, the
+# pin was reached over a long wire with 220 ps of slew.
+# The search for leaves passes the tree builder's buffers (clkbuf, and the
+# delaybuf chains of latency balancing); its dummy loads drive nothing.
 proc leaf_nets {net} {
     set found {}
     set pending [list $net]
@@ -19,10 +23,13 @@ proc leaf_nets {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] isSequential]} {
+            if {[regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
                 set clocks_registers 1
-            } elseif {[regexp {^(clkbuf|clkload)} [$inst getName]]} {
-                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
             }
         }
         if {$clocks_registers} {
@@ -32,29 +39,53 @@ proc leaf_nets {net} {
     return $found
 }
 
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set clearance [expr {int(($::env(CWP_PIN_HALO_UM) + 0.5) * $dbu)}]
+set index 0
 foreach entry $::cwp_sram_clocks {
     lassign $entry inst net_name
-    set net [$block findNet $net_name]
-    lassign [$inst getLocation] x y
+    set pin_box [[$inst findITerm clk] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
     set best ""
     set best_distance ""
-    foreach leaf [leaf_nets $net] {
+    foreach leaf [leaf_nets [$block findNet $net_name]] {
         foreach iterm [$leaf getITerms] {
             if {![$iterm isOutputSignal]} continue
             lassign [[$iterm getInst] getLocation] leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
+                set best [$iterm getInst]
                 set best_distance $distance
             }
         }
     }
     if {$best eq ""} {
-        set best $net
+        error "cts_post: no register leaf for [$inst getName]"
     }
-    [$inst findITerm clk] connect $best
+    set parent [[$best findITerm A] getNet]
+
+    # buffer outside the pin edge, legalised below
+    set macro_box [$inst getBBox]
+    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set buffer_x [expr {[$macro_box xMin] - $clearance - [$buffer_master getWidth]}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + $clearance}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
+    set net [odb::dbNet_create $block "clknet_sram_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts_post: %s clocked by %s from %s, beside %s" [$inst getName] [$buffer getName] \
+              [$parent getName] [$best getName]]
+    incr index
 }
-puts "cts_post: [llength $::cwp_sram_clocks] SRAM clock pins joined to register leaves"
 
 # ---------------------------------------------------------------
 # Constraints against the built tree, then repair
@@ -64,6 +95,14 @@ puts "cts_post: [llength $::cwp_sram_clocks] SRAM clock pins joined to register 
 set ::clock_tree_built 1
 read_sdc $::env(CWP_SDC)
 set_propagated_clock [all_clocks]
+
+# scan_en is constant in both sign-off modes. The merged mode of the flow
+# leaves it free so that shift paths get hold repair, but its own setup
+# paths (into every scan flop's SE and, under the crossing's set_max_delay,
+# into cfg_clk flops) are timed by no mode of sign-off. After placement
+# they held most of the merged mode's TNS (-9.4 ns, against -1.1 ns in the
+# functional mode), so they are left out of setup repair in the flow only.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 repair_timing_helper

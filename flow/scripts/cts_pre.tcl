@@ -2,8 +2,9 @@
 # cts_pre.tcl  Clock wires on M5, SRAM clock pins off the tree
 # ---------------------------------------------------------------
 # The tree builder puts SRAMs on a macro tree of their own, which clocks
-# them far from their flops. Their clock pins are taken off the net here and
-# joined to the register tree after it is built (cts_post.tcl).
+# them far from their flops. Their clock pins are taken off the net here,
+# and each gets a buffer of its own at the leaf level of the register tree
+# once that is built (cts_post.tcl).
 
 set_wire_rc -clock -layer M5
 
@@ -19,3 +20,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     $iterm disconnect
 }
 puts "cts_pre: [llength $::cwp_sram_clocks] SRAM clock pins held off the tree"
+
+# Revision B's spare cells, placed before the tree so that their flops join it
+source $::env(CWP_FLOW_DIR)/scripts/spare_cells.tcl

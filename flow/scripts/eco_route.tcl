@@ -1,0 +1,84 @@
+# ---------------------------------------------------------------
+# eco_route.tcl  Setup and hold repair on the routed database
+# ---------------------------------------------------------------
+# Detailed routing changes the wires that global routing estimated, so the
+# last violations are repaired here against extracted parasitics. Nets
+# whose cells were added, resized or moved lose their wires and are routed
+# again; every other wire stays as it is.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design [file tail $::env(CWP_ECO_IN)] 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc extract {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+    read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+}
+
+proc slack_summary {label} {
+    puts [format "eco_route %s: setup %.2f ps, hold %.2f ps, setup TNS %.1f ps" $label \
+              [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+              [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+}
+
+# ---------------------------------------------------------------
+# Before
+# ---------------------------------------------------------------
+extract
+slack_summary before
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# ---------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Nets that touch a new, resized or moved cell are routed again
+set changed_cells 0
+set dirty [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set dirty [$net getName] $net
+        }
+    }
+}
+set removed_cells 0
+dict for {name entry} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed_cells
+    }
+}
+foreach net [dict values $dirty] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco_route: $changed_cells cells added, resized or moved, $removed_cells removed, [dict size $dirty] nets to route again"
+
+global_route -end_incremental
+if {[dict size $dirty] > 0 || $removed_cells > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+}
+
+# ---------------------------------------------------------------
+# After
+# ---------------------------------------------------------------
+extract
+slack_summary after
+orfs_write_db $::env(CWP_ECO_OUT)
