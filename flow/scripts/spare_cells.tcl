@@ -78,6 +78,7 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 
 set index 0
 set tie_net NULL
+set held {}
 foreach {master_name number} $spares {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
@@ -92,7 +93,7 @@ foreach {master_name number} $spares {
             [$tie findITerm L] connect $tie_net
             $tie setLocation [expr {$x - $pitch_x / 2}] $y
             $tie setPlacementStatus PLACED
-            $tie setDoNotTouch 1
+            lappend held $tie
         }
         set inst [odb::dbInst_create $block $master [format "spare_%03d" $index]]
         foreach iterm [$inst getITerms] {
@@ -106,11 +107,15 @@ foreach {master_name number} $spares {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         if {![$master isSequential]} {
-            $inst setDoNotTouch 1
+            lappend held $inst
         }
         incr index
     }
 }
+# Supplies first: global_connect skips cells that are dont_touch
 global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
 puts [format "spare_cells: %d spare cells around (%.1f, %.1f) um, beside %d registers of u_mark" \
           $index [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] $count]
