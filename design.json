@@ -62,7 +62,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 27,
+    "seconds": 33,
     "plusargs": [
       "+test=workload",
       "+test=core_reset",

@@ -238,8 +238,8 @@ A frame's fill update takes place when the packer takes the frame into the frame
 context of its channel, which frees the channel's next-frame slot. The scheduler
 then picks the next frame of the same codeword. From a frame's fill update to
 the mark or drop decision for the next frame of the same codeword the block
-takes at most 8 cycles when no other channel competes, so 64-byte frames pack
-back to back. A dropped frame also passes the next-frame slot, so that its pop
+takes 7 cycles when no other channel competes, within the limit of 8, so
+64-byte frames pack back to back. A dropped frame also passes the next-frame slot, so that its pop
 keeps its place. LOOP_MAX records the longest such interval seen, counted from
 the cycle of the fill update to the cycle of the decision.
 

@@ -90,6 +90,9 @@ module cwp_tb;
   // ---------------------------------------------------------------
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
+  // Decision loop with no other channel competing (specification 6.4)
+  localparam int LOOP_UNCONTENDED = 7;
+
   localparam int M_NONE  = 0;
   localparam int M_KNOWN = 1;
   localparam int M_EXACT = 2;
@@ -1213,8 +1216,8 @@ module cwp_tb;
     csr_expect(A_LFSR, lfsr_expected, $sformatf("LFSR after %0d decisions", sb_decisions));
     csr_read(A_LOOP_MAX, data);
     if (data > 32'hF) fail($sformatf("LOOP_MAX 0x%08h has bits above 3:0", data));
-    if (loop_single && (data == 0 || data > 8)) begin
-      fail($sformatf("LOOP_MAX %0d with no other channel competing, expected 1 to 8", data));
+    if (loop_single && data != LOOP_UNCONTENDED) begin
+      fail($sformatf("LOOP_MAX %0d with no other channel competing, expected %0d", data, LOOP_UNCONTENDED));
     end
     check_config("configuration at the end");
     foreach (frames[i]) begin

@@ -16,9 +16,9 @@
       "workload":      return 75000.0;
       "core_reset":    return 60000.0;
       "cfg_reset":     return 41000.0;
-      "registers":     return 210000.0;
+      "registers":     return 300000.0;
       "bank_conflict": return 49000.0;
-      "sweep":         return 120000.0;
+      "sweep":         return 140000.0;
       "split":         return 51000.0;
       "marking":       return 55000.0;
       "drop_order":    return 45000.0;
@@ -283,7 +283,11 @@
   // ---------------------------------------------------------------
   // cfg_reset: register-port resets in every handshake phase
   // ---------------------------------------------------------------
-  task automatic cfg_interrupt(bit write, logic [9:0] addr, logic [31:0] wdata, bit at_ack);
+  localparam int CFG_RESET_WITH_REQUEST = 0;
+  localparam int CFG_RESET_BEFORE_ACK   = 1;
+  localparam int CFG_RESET_AT_ACK       = 2;
+
+  task automatic cfg_interrupt(bit write, logic [9:0] addr, logic [31:0] wdata, int phase);
     int n;
     @(negedge cfg_clk);
     csr_addr  = addr;
@@ -291,15 +295,20 @@
     csr_wdata = wdata;
     csr_req   = 1'b1;
     n = 0;
-    if (at_ack) begin
-      do begin
+    case (phase)
+      CFG_RESET_WITH_REQUEST: ;
+      CFG_RESET_BEFORE_ACK: begin
         @(posedge cfg_clk);
-        n++;
-      end while (!csr_ack && n < 400);
-    end else begin
-      @(posedge cfg_clk);
-    end
-    #0.7;
+        #0.7;
+      end
+      default: begin
+        do begin
+          @(posedge cfg_clk);
+          n++;
+        end while (!csr_ack && n < 400);
+        #0.7;
+      end
+    endcase
     cfg_rst_n = 1'b0;
     cfg_reset_guard = 1000;
     @(negedge cfg_clk);
@@ -309,6 +318,23 @@
     #0.6;
     cfg_rst_n = 1'b1;
     cfg_reset_guard = 0;
+  endtask
+
+  // A cfg reset in the cycle that a BIND access is raised leaves the
+  // request up on the core side for fewer cycles than the access takes.
+  // The next access must still get its own answer.
+  task automatic cfg_reset_during_bind(int asf);
+    logic [31:0] data;
+    logic [31:0] binding;
+    binding = 32'(bind_shadow[asf]);
+    cfg_interrupt(0, A_BIND + 10'(asf), 32'h0, CFG_RESET_WITH_REQUEST);
+    csr_expect(A_ID, BLOCK_ID, "first access after a cfg reset that met a BIND read");
+    csr_expect(A_BIND + 10'(asf), binding, "BIND after a cfg reset that met its read");
+    cfg_interrupt(1, A_BIND + 10'(asf), binding ^ 32'h1, CFG_RESET_WITH_REQUEST);
+    csr_expect(A_LL_WEIGHT, shadow[A_LL_WEIGHT], "first access after a cfg reset that met a BIND write");
+    csr_read(A_BIND + 10'(asf), data);
+    if (data != binding && data != (binding ^ 32'h1)) fail($sformatf("BIND of ASF %0d is %0d after an interrupted write", asf, data));
+    bind_shadow[asf] = int'(data);
   endtask
 
   task automatic t_cfg_reset();
@@ -333,7 +359,7 @@
     wait_cycles(1500);
 
     // Write held before its acknowledge
-    cfg_interrupt(1, A_PI_TARGET, 32'h1234, 0);
+    cfg_interrupt(1, A_PI_TARGET, 32'h1234, CFG_RESET_BEFORE_ACK);
     csr_expect(A_ID, BLOCK_ID, "first access after a cfg reset");
     csr_read(A_PI_TARGET, data);
     if (data != 32'h1800 && data != 32'h1234) fail($sformatf("PI_TARGET 0x%08h after an interrupted write", data));
@@ -342,20 +368,24 @@
     wait_cycles(800);
 
     // Read held with its acknowledge high
-    cfg_interrupt(0, A_STEP_THRESH, 32'h0, 1);
+    cfg_interrupt(0, A_STEP_THRESH, 32'h0, CFG_RESET_AT_ACK);
     csr_write_ok(A_LL_WEIGHT, 32'h6);
     csr_expect(A_LL_WEIGHT, 32'h6, "write after a cfg reset");
     check_config("after cfg reset during a read");
     wait_cycles(800);
 
     // Write held with its acknowledge high
-    cfg_interrupt(1, A_STEP_THRESH, 32'h0301, 1);
+    cfg_interrupt(1, A_STEP_THRESH, 32'h0301, CFG_RESET_AT_ACK);
     csr_expect(A_STEP_THRESH, 32'h0301, "write acknowledged before a cfg reset");
     shadow[A_STEP_THRESH] = 32'h0301;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int f = 0; f < 4; f++) csr_expect(A_BIND + 10'(asf_of(c, f)), 32'((f + c) % PROFILES), "BIND after cfg reset");
     end
     check_config("after cfg reset");
+
+    // Reset in the cycle that a BIND access is raised
+    for (int k = 0; k < 4; k++) cfg_reset_during_bind(asf_of(2 * k, 50 + k));
+    check_config("after cfg resets that met BIND accesses");
     wait_cycles(1500);
     drain(40000);
     final_checks();
@@ -443,18 +473,35 @@
     for (int v = PROFILES; v < 8; v++) csr_write_refused(A_BIND + 10'h1A5, 32'(v), "BIND value not below PROFILES");
     csr_expect(A_BIND + 10'h1A5, 32'(PROFILES - 1), "BIND after refused values");
 
-    // Payload returns with none outstanding, enough to carry into bit 16
-    stray_words = 65600;
-    while (stray_words > 0) @(posedge core_clk);
-    wait_cycles(4);
-    csr_expect(A_STRAY, 32'(sb_stray), "STRAY_RETURNS after payload returns with none outstanding");
-
-    // Traffic with the bindings above
+    // Enable, then CTRL stays set
     enable_block();
     csr_expect(A_STATUS, 32'h3, "STATUS when enabled");
     csr_write_ok(A_CTRL, 32'h0);
     shadow[A_CTRL] = 32'h1;
     csr_expect(A_CTRL, 32'h1, "CTRL after a write of zero while enabled");
+
+    // Drops and payload returns with none outstanding, enough for both
+    // counters to carry into bit 16. A step threshold of zero fires every
+    // low-latency frame, and none of them is ECN-capable, so no payload is
+    // ever requested and the returns stay stray.
+    csr_write_ok(A_STEP_THRESH, 32'h0);
+    mark_mode   = M_KNOWN;
+    gen_cap_pct = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int f = 9; f < 13; f++) supply_sized(queue_of(asf_of(c, f), 1), 40, 64, 2060);
+    end
+    stray_words = 65600;
+    while (stray_words > 0) @(posedge core_clk);
+    wait_idle(150000, "drops");
+    wait_cycles(4);
+    csr_expect(A_STRAY, 32'(sb_stray), "STRAY_RETURNS after payload returns with none outstanding");
+    if (sb_drops < 65536) fail($sformatf("bench: only %0d drops", sb_drops));
+    csr_expect(A_DROPS, 32'(sb_drops), "DROPS after low-latency frames past the step threshold");
+    csr_write_ok(A_STEP_THRESH, reg_reset(A_STEP_THRESH));
+    mark_mode   = M_NONE;
+    gen_cap_pct = 80;
+
+    // Traffic with the bindings above
     gen_short_pct = 4;
     for (int q = 0; q < QUEUES; q++) begin
       gen_len_lo[q] = 1;
@@ -488,6 +535,19 @@
     // Every ASF's binding is accepted with its queues empty
     for (int a = 0; a < ASFS; a++) bind_asf(a, (a % 3 == 1) ? 1 : 0);
     final_checks();
+
+    // Core reset with DROPS and STRAY_RETURNS past bit 16
+    if (sb_stray < 65536 || sb_drops < 65536) begin
+      fail($sformatf("bench: STRAY_RETURNS %0d and DROPS %0d before the core reset", sb_stray, sb_drops));
+    end
+    core_reset_pulse(20);
+    clear_pass_poll(reset_release_cycle);
+    for (int a = 0; a <= 'h1A; a++) begin
+      if (!reg_mapped(10'(a)) || a == A_STATUS) continue;
+      csr_expect(10'(a), reg_reset(10'(a)), "after a core reset");
+    end
+    csr_expect(A_STATUS, 32'h1, "STATUS after a core reset");
+    for (int k = 0; k < 9; k++) csr_expect(A_BIND + 10'(1 << k), 32'h0, "BIND after a core reset");
   endtask
 
   // ---------------------------------------------------------------
@@ -688,13 +748,42 @@
     final_checks();
   endtask
 
+  // Runs the sweep until the previous delay of every head's classic word
+  // is its head's sojourn, base + 8 * index. Until then a word may only
+  // hold its earlier value.
+  task automatic expect_head_delays(input int heads[$], input int earlier[$], input int base, input string what);
+    longint t;
+    int     wrong;
+    csr_write_ok(A_SWEEP_GAP, 32'h1);
+    t = cycle;
+    wait_cycles(3000);
+    do begin
+      wait_cycles(1000);
+      wrong = 0;
+      foreach (heads[i]) begin
+        logic [31:0] high;
+        csr_write_ok(A_QSTATE_SEL, 32'(heads[i]));
+        csr_read(A_QSTATE_HI, high);
+        if (high[15:0] == 16'(base + 8 * i)) continue;
+        wrong++;
+        if (high[15:0] != 16'(earlier[i]) || cycle > t + 20000) begin
+          fail($sformatf("%s: queue %0d previous delay 0x%04h, expected the head's sojourn 0x%04h",
+                         what, heads[i], high[15:0], base + 8 * i));
+        end
+      end
+      if (verbose) $display("%s: %0d of %0d words not yet updated at cycle %0d", what, wrong, heads.size(), cycle);
+    end while (wrong > 0 && cycle <= t + 20000);
+    csr_write_ok(A_SWEEP_GAP, 32'h0);
+  endtask
+
   // The sweep's delay comes from the head descriptor. The classic queues
   // of every sixteenth ASF are left with the head in slot 1 and a later
   // descriptor of another sojourn in slot 0.
   task automatic sweep_head_slot(logic [15:0] ts0);
-    int          heads[$];
-    longint      t;
-    int          wrong;
+    int heads[$];
+    int earlier[$];
+    int busy[$];
+    int busy_flows[4];
     for (int c = 0; c < CHANNELS; c++) begin
       for (int g = 0; g < 4; g++) begin
         int a;
@@ -719,25 +808,34 @@
       supply_sized(q, 64, 64, 2);
     end
     wait_cycles(300);
-    csr_write_ok(A_SWEEP_GAP, 32'h1);
-    t = cycle;
-    wait_cycles(3000);
-    do begin
-      wait_cycles(1000);
-      wrong = 0;
-      foreach (heads[i]) begin
-        logic [31:0] high;
-        csr_write_ok(A_QSTATE_SEL, 32'(heads[i]));
-        csr_read(A_QSTATE_HI, high);
-        if (high[15:0] != 16'('h100 + 8 * i)) begin
-          wrong++;
-          if (cycle > t + 20000) fail($sformatf("queue %0d: previous delay 0x%04h, expected the head's sojourn 0x%04h",
-                                                heads[i], high[15:0], 'h100 + 8 * i));
-        end
+    // Every head's queue has so far had a delay of zero
+    foreach (heads[i]) earlier.push_back(0);
+    expect_head_delays(heads, earlier, 'h100, "sweep head slot");
+
+    // Head reads that wait for their bank. Every head lies in descriptor
+    // bank 0. Channels 4 to 7 are released, and short frames of other bank 0
+    // queues there keep the bank busy with decision reads and descriptor
+    // writes while the heads of channels 0 to 3 stay put. ts_time moves on
+    // by 0x400, so that each of these heads' sojourns grows by as much.
+    ts_value  += 16'h400;
+    phy_skip   = 8'h0F;
+    pb_lat_lo  = 1;
+    pb_lat_hi  = 4;
+    busy_flows = '{4, 12, 20, 24};
+    for (int c = 4; c < CHANNELS; c++) begin
+      foreach (busy_flows[k]) begin
+        int q;
+        q = queue_of(asf_of(c, busy_flows[k]), 0);
+        busy.push_back(q);
+        supply_sized(q, 5, 16, 2000);
       end
-      if (verbose) $display("sweep head slot: %0d of %0d words not yet updated at cycle %0d", wrong, heads.size(), cycle);
-    end while (wrong > 0 && cycle <= t + 20000);
-    csr_write_ok(A_SWEEP_GAP, 32'h0);
+    end
+    heads = heads[0:15];
+    earlier.delete();
+    foreach (heads[i]) earlier.push_back('h100 + 8 * i);
+    wait_cycles(2500);
+    expect_head_delays(heads, earlier, 'h500, "sweep head read under bank contention");
+    foreach (busy[i]) qm_supply[busy[i]] = 0;
     wait_cycles(100);
     drain(40000);
   endtask
