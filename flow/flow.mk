@@ -63,7 +63,8 @@ CWP_CTS_SECTIONS     = Corners and cells|Clock tree
 CWP_GRT_INPUTS       = $(CWP_RESULTS)/4_cts.odb $(CWP_RESULTS)/4_cts.sdc \
                        $(wildcard flow/scripts/groute_pre.tcl)
 CWP_GRT_SECTIONS     = Corners and cells|Routing
-CWP_ROUTE_INPUTS     = $(CWP_RESULTS)/5_1_grt.odb $(CWP_RESULTS)/5_1_grt.sdc flow/scripts/eco_route.tcl
+CWP_ROUTE_INPUTS     = $(CWP_RESULTS)/5_1_grt.odb $(CWP_RESULTS)/5_1_grt.sdc flow/scripts/eco_route.tcl \
+                       flow/scripts/route_pre.tcl
 CWP_ROUTE_SECTIONS   = Corners and cells|Routing
 CWP_FINAL_INPUTS     = $(CWP_RESULTS)/5_route.odb $(CWP_RESULTS)/5_route.sdc flow/scripts/final_pre.tcl
 CWP_FINAL_SECTIONS   = Corners and cells|Routing|Finishing
