@@ -13,6 +13,7 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    01   trial synthesis, sizing   synthesis     not run   not run   not run    n/a       n/a  106,882  15,077      f12fdbd
    02   first placement, P = 2    placement     +5.6      0         not run    n/a       n/a  96,281   16,814      bd26a55
    03   clock tree, global route  global route  -42.75    -579.7    +14.1      0         n/a  138,069  18,752      bd26a55
+   04   first full pass           global route  +1.20     0         +19.6      0         n/a  126,877  18,423      7fa9f97
    ===  ========================  ============  ========  ========  =========  ========  ===  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
