@@ -131,9 +131,10 @@ $(CWP_RESULTS)/5_1_grt.odb: $(CWP_STAMPS)/grt.sha
 	$(CWP_ORFS_LATE) do-5_1_grt
 
 # Detailed routing runs on more threads than the other stages, pinned so
-# that it repeats exactly. The ECO step then repairs what is left against
-# extracted parasitics, before fill.
-CWP_ROUTE_THREADS ?= 14
+# that it repeats exactly. At 14 threads it held 44 GB of the machine's 47
+# (run 04), so it runs on 10. The ECO step then repairs what is left
+# against extracted parasitics, before fill.
+CWP_ROUTE_THREADS ?= 10
 
 $(CWP_RESULTS)/5_route.odb: $(CWP_STAMPS)/route.sha
 	$(CWP_ORFS_LATE) NUM_CORES=$(CWP_ROUTE_THREADS) do-5_2_route

@@ -99,3 +99,47 @@ Global routing took 32 minutes (9 of them in pin access), with no overflow::
    ====================  ===========  ===========
 
 With no overflow and setup met, detailed routing was started.
+
+Detailed route
+==============
+
+The spare-cell fix changed the clock tree stage's inputs after the tree was
+built, so the stamps would have rebuilt the tree. Detailed routing was
+therefore started from the global route database by the stage targets
+themselves (``make gds -o build/cwp/stamps/route.sha``), with the supply hook
+of commit a5dabf3 in front of it. Pin access took 7 minutes, and the first
+two iterations on 14 threads gave::
+
+   [INFO DRT-0199]   Number of violations = 37779.
+   [INFO DRT-0267] cpu time = 09:47:12, elapsed time = 00:45:09, memory = 38663.93 (MB)
+   [INFO DRT-0199]   Number of violations = 4979.
+   [INFO DRT-0267] cpu time = 13:40:56, elapsed time = 01:02:18, memory = 41578.49 (MB), peak = 46581.99 (MB)
+
+After the second iteration, 1,365 of the violations are end-of-line keep-outs
+on M2 and 858 are M3 spacing. The router converges, but at about an hour an
+iteration and 46.6 GB at its peak on a 47 GB machine. The later detailed
+route stages now run on 10 threads. The session ended during the third
+iteration, so the ECO step, fill, the final database, GDS and the sign-off run
+were not reached.
+
+Sign-off so far
+===============
+
+With no final database, the checks that need it were run only to list them
+as open (``--only`` on the other checks, in build/signoff-rest). The
+synthesised netlist passed two checks that do not wait for the layout::
+
+   PASS  size         2 of 2 items passed
+   gatesim  synth/test=workload ... synth/test=picks: passes from seed1, seed2, seed3, ones
+
+The bench, coverage (100% of 1,778 lines and 515 branches) and mutants (30 of
+30, 20 of 20 in control logic) passed in runs of their own at commit ec67716.
+Every other check stands in ``signoff/pending``.
+
+Next
+====
+
+* Cut the clock skew between gated and free registers, so that fewer hold
+  cells crowd M2 and routing takes less time.
+* Route to the end, run the ECO step, and make the first full sign-off run
+  with ``--record``.

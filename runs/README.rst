@@ -7,14 +7,16 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
 
 .. table:: Runs of the cwp block
 
-   ===  ========================  ============  ========  ========  =========  ========  ===  =======  ==========  =======
-   Run  What                      Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Cells    Area (um2)  Commit
-   ===  ========================  ============  ========  ========  =========  ========  ===  =======  ==========  =======
-   01   trial synthesis, sizing   synthesis     not run   not run   not run    n/a       n/a  106,882  15,077      f12fdbd
-   02   first placement, P = 2    placement     +5.6      0         not run    n/a       n/a  96,281   16,814      bd26a55
-   03   clock tree, global route  global route  -42.75    -579.7    +14.1      0         n/a  138,069  18,752      bd26a55
-   04   first full pass           global route  +1.20     0         +19.6      0         n/a  126,877  18,423      7fa9f97
-   ===  ========================  ============  ========  ========  =========  ========  ===  =======  ==========  =======
+   ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
+   Run  What                      Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Cells    Area (um2)  Commit
+   ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
+   01   trial synthesis, sizing   synthesis     not run   not run   not run    n/a       n/a    106,882  15,077      f12fdbd
+   02   first placement, P = 2    placement     +5.6      0         not run    n/a       n/a    96,281   16,814      bd26a55
+   03   clock tree, global route  global route  -42.75    -579.7    +14.1      0         n/a    138,069  18,752      bd26a55
+   04   first full pass           detail route  +1.20     0         +19.6      0         4,979  126,877  18,423      7fa9f97
+   ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
-its RTL as of the commit named; run 02 is at PROFILES = 2.
+its RTL as of the commit named; run 02 is at PROFILES = 2. Run 04's slack and
+hold are the flow's at global route, and its DRC count is the router's after
+its second iteration, where the session ended.
