@@ -83,12 +83,12 @@ export PRE_CTS_TCL            = $(CWP_FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(CWP_FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-# The tree builder balanced the clock gates' branches against the free ones
-# coarsely (272 ps of skew in run 03); -balance_levels keeps the number of
-# levels alike across the gates. CTS_ARGS replaces the flow's own flags,
-# so they are repeated.
+# CTS_ARGS replaces the flow's own flags, so they are repeated. The tree
+# builder balances the clock gates' branches against the free ones
+# coarsely (277 ps of setup skew in run 04); -balance_levels, tried for
+# it, is obsolete in this OpenROAD (CTS-0132) and did nothing.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list BUFx12_ASAP7_75t_L -balance_levels
+                                -buf_list BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 

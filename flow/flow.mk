@@ -58,7 +58,8 @@ CWP_PLACE_INPUTS     = $(CWP_RESULTS)/2_floorplan.odb $(CWP_RESULTS)/2_floorplan
                        flow/scripts/supply_connect.tcl
 CWP_PLACE_SECTIONS   = Corners and cells|Floorplan|Placement
 CWP_CTS_INPUTS       = $(CWP_RESULTS)/3_place.odb $(CWP_RESULTS)/3_place.sdc flow/cwp.sdc \
-                       flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/spare_cells.tcl
+                       flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/spare_cells.tcl \
+                       flow/scripts/scan_reorder.tcl flow/scripts/scan_trace.tcl
 CWP_CTS_SECTIONS     = Corners and cells|Clock tree
 CWP_GRT_INPUTS       = $(CWP_RESULTS)/4_cts.odb $(CWP_RESULTS)/4_cts.sdc \
                        $(wildcard flow/scripts/groute_pre.tcl)
@@ -131,10 +132,11 @@ $(CWP_RESULTS)/5_1_grt.odb: $(CWP_STAMPS)/grt.sha
 	$(CWP_ORFS_LATE) do-5_1_grt
 
 # Detailed routing runs on more threads than the other stages, pinned so
-# that it repeats exactly. At 14 threads it held 44 GB of the machine's 47
-# (run 04), so it runs on 10. The ECO step then repairs what is left
-# against extracted parasitics, before fill.
-CWP_ROUTE_THREADS ?= 10
+# that it repeats exactly. At 14 threads it peaked at 46.6 GB of the
+# machine's 47 (run 04), about 4.3 GB of database and 3 GB a thread, so it
+# runs on 12. The ECO step then repairs what is left against extracted
+# parasitics, before fill.
+CWP_ROUTE_THREADS ?= 12
 
 $(CWP_RESULTS)/5_route.odb: $(CWP_STAMPS)/route.sha
 	$(CWP_ORFS_LATE) NUM_CORES=$(CWP_ROUTE_THREADS) do-5_2_route

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# cts_post.tcl  SRAMs on the register tree, constraints, repair
+# cts_post.tcl  SRAMs on the register tree, scan order, constraints, repair
 # ---------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -86,6 +86,11 @@ foreach entry $::cwp_sram_clocks {
               [$parent getName] [$best getName]]
     incr index
 }
+
+# ---------------------------------------------------------------
+# Scan chains by clock net, ahead of hold repair
+# ---------------------------------------------------------------
+source $::env(CWP_FLOW_DIR)/scripts/scan_reorder.tcl
 
 # ---------------------------------------------------------------
 # Constraints against the built tree, then repair

@@ -11,11 +11,15 @@ load_design [file tail $::env(CWP_ECO_IN)] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# The SPEF is read for each corner: read once, it left the fast corner's
+# hold a few ps off sign-off's.
 proc extract {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_2_eco.spef
-    read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+    }
 }
 
 proc slack_summary {label} {
@@ -36,11 +40,37 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------
-# Repair
+# Repair, only where the extracted timing misses
 # ---------------------------------------------------------------
+# A database that meets setup and hold against its extracted parasitics is
+# written out unchanged, so that no wire is touched without a reason.
+set setup_before [sta::worst_slack_cmd max]
+set hold_before  [sta::worst_slack_cmd min]
+if {$setup_before >= 0 && $hold_before >= 0} {
+    puts "eco_route: setup and hold met after extraction, no repair"
+    orfs_write_db $::env(CWP_ECO_OUT)
+    exit
+}
+
 global_route -start_incremental
 repair_timing_helper
+
+# Only new and resized cells move in legalisation: the others are locked
+# around it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets that touch a new, resized or moved cell are routed again
