@@ -97,6 +97,7 @@ export SETUP_SLACK_MARGIN     = 0
 # ---------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(CWP_FLOW_DIR)/scripts/groute_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(CWP_FLOW_DIR)/scripts/route_pre.tcl
 
 # ---------------------------------------------------------------

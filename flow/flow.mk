@@ -254,10 +254,13 @@ views: $(CWP_RESULTS)/6_final.gds flow/scripts/views.tcl flow/cwp_views.sdc
 # Sign-off
 # ---------------------------------------------------------------
 # The project's own checks run first, then every group of sign-off in
-# both modes on the final database and GDS.
+# both modes on the final database and GDS. SIGNOFF_ARGS=--record writes
+# the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: test check-floorplan-bad $(CWP_STAMPS)/place.checked $(CWP_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/cwp.toml --out build/signoff/cwp -j $(CWP_THREADS) | tee build/signoff_cwp.log; \
+	signoff run signoff/cwp.toml --out build/signoff/cwp -j $(CWP_THREADS) $(SIGNOFF_ARGS) | tee build/signoff_cwp.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
