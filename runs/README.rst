@@ -14,9 +14,14 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    02   first placement, P = 2    placement     +5.6      0         not run    n/a       n/a    96,281   16,814      bd26a55
    03   clock tree, global route  global route  -42.75    -579.7    +14.1      0         n/a    138,069  18,752      bd26a55
    04   first full pass           detail route  +1.20     0         +19.6      0         4,979  126,877  18,423      7fa9f97
+   05   run 04 routed further     detail route  +1.20     0         +19.6      0         3,171  126,877  18,423      7fa9f97
+   06   scan order, layer usage   global route  -0.78     -0.78     +17.3      0         n/a    124,073  18,134      7fa9f97
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
 its RTL as of the commit named; run 02 is at PROFILES = 2. Run 04's slack and
 hold are the flow's at global route, and its DRC count is the router's after
-its second iteration, where the session ended.
+its second iteration, where the session ended. Run 05 continued run 04's
+detailed routing and was stopped after its third iteration; its slack is
+run 04's at global route. Run 06 is the flow of commit ad7f060; its figures
+are at global route. The commit column names the RTL.
