@@ -94,3 +94,30 @@ repair at global route::
 
 One setup endpoint misses by 0.78 ps, which the ECO step after detailed
 routing is there to repair against extracted parasitics.
+
+Detailed route
+==============
+
+Detailed routing was started on 12 threads to compare its first iteration
+with run 05's; the session ended in its second iteration. Pin access took
+5 minutes (7 in run 05), and the first iteration gave::
+
+   [INFO DRT-0199]   Number of violations = 32396.
+   [INFO DRT-0267] cpu time = 09:04:38, elapsed time = 00:52:20, memory = 38041.64 (MB), peak = 40694.62 (MB)
+
+against 37,779 violations, 10:24:54 of CPU time and a 41.6 GB peak in run
+05. The violations by layer::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      0      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0      0    339      0    513      0     24      0      4      0
+   EOL                  0      0   1415      0    233      0    169      0     28      0      0      0      1
+   Metal Spacing      484      0    816      0   1975      0    638      0    377      0      4      0      1
+   Recheck             36      0   5762      0   3470      0    829      0    176      0     16      0      1
+   Short                0      1   2399     91    625     31    410     48    353      7     38      3      0
+   eolKeepOut           0      0   9333      0    840      0    770      0    132      0      0      0      3
+
+Fewer violations (14%) and less CPU time (13%), but M2 still holds most of
+them, so the first iteration's count is not yet down to a size that routes
+within a session. The next session runs ``make signoff`` from these stamps,
+starting with detailed routing.
