@@ -101,6 +101,22 @@ export PRE_GLOBAL_ROUTE_TCL = $(CWP_FLOW_DIR)/scripts/groute_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(CWP_FLOW_DIR)/scripts/route_pre.tcl
 
 # ---------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------
+# First-pass cap. At about an hour an iteration on 12 threads, routing run
+# 06's database to convergence takes longer than a session (runs 05, 06),
+# so detailed routing ends after iteration CWP_DRT_END_ITER (iterations 0
+# to N) and leaves its violations for sign-off to count. While the cap is
+# set, the antenna repair after routing and the ECO step's repair are not
+# run, since each would route the remaining violations again; the ECO step
+# still reports the extracted slack. An empty value routes to convergence.
+export CWP_DRT_END_ITER ?= 1
+ifneq ($(CWP_DRT_END_ITER),)
+export DETAILED_ROUTE_END_ITERATION = $(CWP_DRT_END_ITER)
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+endif
+
+# ---------------------------------------------------------------
 # Finishing
 # ---------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(CWP_FLOW_DIR)/scripts/final_pre.tcl

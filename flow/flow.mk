@@ -66,12 +66,12 @@ CWP_GRT_INPUTS       = $(CWP_RESULTS)/4_cts.odb $(CWP_RESULTS)/4_cts.sdc \
 CWP_GRT_SECTIONS     = Corners and cells|Routing
 CWP_ROUTE_INPUTS     = $(CWP_RESULTS)/5_1_grt.odb $(CWP_RESULTS)/5_1_grt.sdc flow/scripts/eco_route.tcl \
                        flow/scripts/route_pre.tcl
-CWP_ROUTE_SECTIONS   = Corners and cells|Routing
+CWP_ROUTE_SECTIONS   = Corners and cells|Routing|Detailed routing
 CWP_FINAL_INPUTS     = $(CWP_RESULTS)/5_route.odb $(CWP_RESULTS)/5_route.sdc flow/scripts/final_pre.tcl
-CWP_FINAL_SECTIONS   = Corners and cells|Routing|Finishing
+CWP_FINAL_SECTIONS   = Corners and cells|Routing|Detailed routing|Finishing
 CWP_CTS_EXTRA        = $(CWP_DONT_USE_LATE)
 CWP_GRT_EXTRA        = $(CWP_DONT_USE_LATE)
-CWP_ROUTE_EXTRA      = $(CWP_DONT_USE_LATE)
+CWP_ROUTE_EXTRA      = $(CWP_DONT_USE_LATE) drt_end_iter=$(CWP_DRT_END_ITER)
 CWP_FINAL_EXTRA      = $(CWP_DONT_USE_LATE)
 
 CWP_CHECK_INPUTS = flow/check_floorplan.tcl flow/scripts/check_constraints.tcl \

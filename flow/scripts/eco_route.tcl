@@ -52,6 +52,15 @@ if {$setup_before >= 0 && $hold_before >= 0} {
     exit
 }
 
+# With detailed routing capped (config.mk, Detailed routing), a repair
+# would route every remaining violation again: the slack is reported and
+# the database written unchanged.
+if {[info exists ::env(CWP_DRT_END_ITER)] && $::env(CWP_DRT_END_ITER) ne ""} {
+    puts "eco_route: repair not run: detailed routing is capped at iteration $::env(CWP_DRT_END_ITER)"
+    orfs_write_db $::env(CWP_ECO_OUT)
+    exit
+}
+
 global_route -start_incremental
 repair_timing_helper
 
