@@ -65,6 +65,7 @@ CWP_GRT_INPUTS       = $(CWP_RESULTS)/4_cts.odb $(CWP_RESULTS)/4_cts.sdc \
                        $(wildcard flow/scripts/groute_pre.tcl)
 CWP_GRT_SECTIONS     = Corners and cells|Routing
 CWP_ROUTE_INPUTS     = $(CWP_RESULTS)/5_1_grt.odb $(CWP_RESULTS)/5_1_grt.sdc flow/scripts/eco_route.tcl \
+                       flow/scripts/eco_extract.tcl \
                        flow/scripts/route_pre.tcl
 CWP_ROUTE_SECTIONS   = Corners and cells|Routing|Detailed routing
 CWP_FINAL_INPUTS     = $(CWP_RESULTS)/5_route.odb $(CWP_RESULTS)/5_route.sdc flow/scripts/final_pre.tcl
@@ -141,9 +142,12 @@ CWP_ROUTE_THREADS ?= 12
 $(CWP_RESULTS)/5_route.odb: $(CWP_STAMPS)/route.sha
 	$(CWP_ORFS_LATE) NUM_CORES=$(CWP_ROUTE_THREADS) do-5_2_route
 	cp $(CWP_RESULTS)/5_2_route.odb $(CWP_RESULTS)/5_2_route_pre_eco.odb
+	$(CWP_ORFS_LATE) NUM_CORES=$(CWP_ROUTE_THREADS) run RUN_SCRIPT=flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_extract CWP_ECO_IN=$(CWP_RESULTS)/5_2_route_pre_eco.odb \
+	  CWP_ECO_SPEF=$(CWP_RESULTS)/5_2_eco.spef
 	$(CWP_ORFS_LATE) NUM_CORES=$(CWP_ROUTE_THREADS) run RUN_SCRIPT=flow/scripts/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco CWP_ECO_IN=$(CWP_RESULTS)/5_2_route_pre_eco.odb \
-	  CWP_ECO_OUT=$(CWP_RESULTS)/5_2_route.odb
+	  CWP_ECO_SPEF=$(CWP_RESULTS)/5_2_eco.spef CWP_ECO_OUT=$(CWP_RESULTS)/5_2_route.odb
 	$(CWP_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(CWP_RESULTS)/6_final.odb: $(CWP_STAMPS)/final.sha

@@ -4,21 +4,18 @@
 # Detailed routing changes the wires that global routing estimated, so the
 # last violations are repaired here against extracted parasitics. Nets
 # whose cells were added, resized or moved lose their wires and are routed
-# again; every other wire stays as it is.
+# again; every other wire stays as it is. The parasitics come from
+# eco_extract.tcl's SPEF: an extraction in this session would drop the
+# router's patch wires from the database that it writes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(CWP_ECO_IN)] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# The SPEF is read for each corner: read once, it left the fast corner's
-# hold a few ps off sign-off's.
-proc extract {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+proc read_parasitics {} {
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+        read_spef -corner $corner $::env(CWP_ECO_SPEF)
     }
 }
 
@@ -31,7 +28,7 @@ proc slack_summary {label} {
 # ---------------------------------------------------------------
 # Before
 # ---------------------------------------------------------------
-extract
+read_parasitics
 slack_summary before
 
 set cells_before [dict create]
@@ -118,6 +115,12 @@ if {[dict size $dirty] > 0 || $removed_cells > 0} {
 # ---------------------------------------------------------------
 # After
 # ---------------------------------------------------------------
-extract
-slack_summary after
+# The database is written before the extraction that reports the result.
 orfs_write_db $::env(CWP_ECO_OUT)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco_after.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_after.spef
+}
+slack_summary after
