@@ -15,7 +15,8 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    03   clock tree, global route  global route  -42.75    -579.7    +14.1      0         n/a    138,069  18,752      bd26a55
    04   first full pass           detail route  +1.20     0         +19.6      0         4,979  126,877  18,423      7fa9f97
    05   run 04 routed further     detail route  +1.20     0         +19.6      0         3,171  126,877  18,423      7fa9f97
-   06   scan order, layer usage   global route  -0.78     -0.78     +17.3      0         n/a    124,073  18,134      7fa9f97
+   06   scan order, layer usage   global route  -0.78     -0.78     +17.3      0         n/a    124,053  18,134      7fa9f97
+   07   first GDS, full sign-off  sign-off      +17.70    0         +8.85      0         3,816  124,053  18,134      7fa9f97
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -24,4 +25,13 @@ hold are the flow's at global route, and its DRC count is the router's after
 its second iteration, where the session ended. Run 05 continued run 04's
 detailed routing and was stopped after its third iteration; its slack is
 run 04's at global route. Run 06 is the flow of commit ad7f060; its figures
-are at global route. The commit column names the RTL.
+are at global route. Run 07 is the flow of commit 77ae328, with detailed
+routing capped after its second iteration; its slack is sign-off's on the
+extracted layout (setup at SS, hold at FF, functional mode), and its DRC
+count is the router's own (sign-off's checker found 46,050 markers, most of
+them where the ECO step had dropped the router's patch wires). Cells count
+taps and exclude fill. The commit column names the RTL.
+
+``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
+(``make signoff SIGNOFF_ARGS=--record``) writes the figures of a full
+sign-off run to it. The current file is run 07's.
