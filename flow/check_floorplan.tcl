@@ -325,11 +325,21 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr wired
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-            fail "net [$net getName] has a wire on [[$shape getTechLayer] getName]"
-            break
+    # The wire's encoding is read opcode by opcode: each segment, point and
+    # patch lies on the decoder's current layer.
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                        $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT \
+                        $odb::dbWireDecoder_RECT]} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+                fail "net [$net getName] has a wire on [$layer getName]"
+                break
+            }
         }
     }
 }

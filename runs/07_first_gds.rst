@@ -183,7 +183,59 @@ places' y coordinates.
 Own checks
 ==========
 
-OWN_CHECKS_SECTION
+``make own-checks`` ran on the final database after sign-off::
+
+   chain  0  length 1296  true      out after 1296 cycles  PASS
+   ...
+   chain 15  length 1295  inverted  out after 1295 cycles  PASS
+   SCAN PASS
+   XCHECK PASS
+   Vt mix: 117769 cells, LVT 32432, RVT 79363, SLVT 5974 (5.1%)
+   CHECK PLACED PASS
+   own-floorplan FAIL
+
+The scan shift simulation passed through all 16 chains of the final
+netlist, the four-state reset check passed, and the SLVT share is 5.1%.
+The floorplan check failed with a Tcl error (``Invalid method``) in its
+routing-layer part, which had never met a routed database: dbWire has no
+``getShapes``. The check now walks each wire with the wire decoder, and on
+run 07's final database it gives::
+
+   scan: 16 chains of 1295 to 1296 flops
+   CHECK FLOORPLAN PASS
+
+A new own check, ``own-mark-slack`` (``check_mark_slack.tcl``), measures the
+target of the specification's Revision B section that sign-off does not:
+revision A keeps the sojourn and the random value of the low-latency
+decision in one pipeline stage with at least 30% slack. It times every path
+that starts at the mark unit's sojourn registers, at the slow corner alone,
+on the final database and its SPEF, in the functional mode. Its bad case,
+``own-mark-slack-bad``, asks for 101% and fails as it should. On run 07::
+
+   mark_slack: 104 start registers, worst slack 252.1 of a 1111.0 period (22.7%) at u_mark.decision_action[0]$_DFF_P_/D, corner slow
+   FAIL: the decision stage has 22.7% slack, under 30%
+
+The worst path::
+
+     2    2.4   42.9   72.3  592.1 ^ u_mark.sojourn[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     1    1.0   15.0   32.2  643.7 v _106453_/Y (OA22x2_ASAP7_75t_L)
+     1    1.0   18.0   39.2  682.9 v _106455_/Y (OA31x2_ASAP7_75t_R)
+     1    0.9   15.7   26.6  709.5 v _106456_/Y (MAJx2_ASAP7_75t_SL)
+     ...                                          (nine more MAJx2)
+     1    1.1   17.9   45.2 1086.3 v _106466_/Y (MAJx2_ASAP7_75t_R)
+     1    1.3   23.6   14.8 1101.0 ^ _106469_/Y (OAI21x1_ASAP7_75t_SL)
+     1   20.9  140.2   62.3 1237.9 ^ place13244/Y (BUFx2_ASAP7_75t_L)
+               153.5   23.8 1261.7 ^ u_mark.decision_action[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                             252.1   slack (MET)
+
+The sojourn-against-threshold compare became a ripple chain of majority
+gates (synthesis runs without ABC): eleven MAJx2 take 403 ps of the 742 ps
+from the launch clock pin to the data pin,
+and the decision register sits a 21 fF wire away. The launch clock arrives
+74 ps after the capture clock. The fix is in the RTL: the mark unit's
+compares built from parallel 4-bit groups, so that the stage keeps its 30%
+once revision B adds the ramp. The miss stands in signoff/pending under the
+key ``mark_slack``.
 
 What follows
 ============
@@ -194,3 +246,4 @@ What follows
 * The ECO step of commit 2781fad, with a repair_design round for slew.
 * scan_out gated with scan_mode in the scan stitching.
 * Register names kept through synthesis for the RTL comparison.
+* The mark unit's compares in parallel groups (RTL), then RTL freeze.
