@@ -237,6 +237,56 @@ compares built from parallel 4-bit groups, so that the stage keeps its 30%
 once revision B adds the ramp. The miss stands in signoff/pending under the
 key ``mark_slack``.
 
+Run 07b: the ECO step of commit 2781fad on run 07's route
+=========================================================
+
+The fixed ECO step, fill, the final report and the GDS were run again on
+run 07's detailed route (``5_2_route_pre_eco.odb``), with the recipe lines
+of ``flow/flow.mk`` called by hand in a copy of the build folder, since the
+make target would first route again. The ECO step's two sessions::
+
+   eco_extract: setup 17.70 ps, hold 8.85 ps, setup TNS 0.0 ps
+   eco_route before: setup 17.70 ps, hold 8.85 ps, setup TNS 0.0 ps
+   eco_route: setup and hold met after extraction, no repair
+
+Counted with the wire decoder, the final database now holds the router's
+patches::
+
+   PATCHES 205363 on 74361 nets in build/cwp_r07b/results/asap7/cwp/base/6_final.odb
+
+``signoff run signoff/cwp.toml --only drc,lvs,routing`` then ran on run
+07b's final database and GDS, in an out folder of its own::
+
+   OPEN  lvs          6 of 7 items passed, 372 s
+           fail shorts: 106 shorts: VDD to _004421_ to _005499_ to _006448_, ...
+   OPEN  drc          3 of 10 items passed, 967 s
+           fail rule/M4.AUX.3: 8 of 'M4 may not bend' ...
+           fail rule/M4.S.1: 16 of 'Min. vertical spacing between M4 : 24nm' ...
+           fail rule/M4.S.2: 22 of 'Min. horizontal spacing between M4 : 40nm' ...
+           fail rule/M5.AUX.3: 2 of 'M5 may not bend' ...
+           fail rule/M5.S.2: 4 of 'Min. vertical spacing between M5 : 40nm' ...
+           fail rule/V4.S.1-2-3: 22 of 'Min. spacing between V4 : 33nm' ...
+           fail rule/V5.S.1-2-3: 1 of 'Min. spacing between V5 : 33nm' ...
+
+With the patches in place, the deck's judged markers in the 113 windows fell
+from 30,965 in 13 rules to 75 in 7: V1.M2.EN.2 (28,791), M3.S.6 (1,830),
+M2.S.6 (252), V1.S.3 (20) and M2.S.2 (1) are gone, and so are the 22 wires
+missing from the GDS. What is left are spacing and bend markers on M4 to V5
+and 106 shorts, from detailed routing capped after two iterations. The
+routing group's checker had not finished when the session ended, so its
+figure for run 07b is not known; run 07's stands in signoff/pending.
+
+``make views`` then built the hand-off views from run 07b's database, each
+corner in a session of its own: GDS, LEF, netlist, SDC, and a Liberty view
+and SPEF for the slow and the fast corner. The sessions reported::
+
+   worst slack max 17.70     worst slack min 33.20     (design views, slow)
+   worst slack max 21.94     worst slack min 37.59     (slow timing view)
+   worst slack max 381.81    worst slack min 8.85      (fast timing view)
+
+The build folder now holds run 07b's final database and views; run 07's are
+kept beside it.
+
 What follows
 ============
 
