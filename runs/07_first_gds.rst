@@ -254,7 +254,7 @@ patches::
 
    PATCHES 205363 on 74361 nets in build/cwp_r07b/results/asap7/cwp/base/6_final.odb
 
-``signoff run signoff/cwp.toml --only drc,lvs,routing`` then ran on run
+``signoff run signoff/cwp.toml --only drc,lvs,routing`` (verdict PARTIAL) then ran on run
 07b's final database and GDS, in an out folder of its own::
 
    OPEN  lvs          6 of 7 items passed, 372 s
@@ -273,8 +273,12 @@ from 30,965 in 13 rules to 75 in 7: V1.M2.EN.2 (28,791), M3.S.6 (1,830),
 M2.S.6 (252), V1.S.3 (20) and M2.S.2 (1) are gone, and so are the 22 wires
 missing from the GDS. What is left are spacing and bend markers on M4 to V5
 and 106 shorts, from detailed routing capped after two iterations. The
-routing group's checker had not finished when the session ended, so its
-figure for run 07b is not known; run 07's stands in signoff/pending.
+routing group's checker found 2,725 markers in 22 rules and 185 shorts
+(46,050 in run 07): the minimum-area and most corner-spacing markers are
+gone, and what is left matches the router's own count by rule (1,092 M2
+end-of-line keep-outs, 456 M3 spacing)::
+
+   OPEN  routing      4 of 27 items passed, 1564 s
 
 ``make views`` then built the hand-off views from run 07b's database, each
 corner in a session of its own: GDS, LEF, netlist, SDC, and a Liberty view
