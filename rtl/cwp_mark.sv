@@ -160,13 +160,39 @@ module cwp_mark
   // ---------------------------------------------------------------
   // Compare stage
   // ---------------------------------------------------------------
+  // Both 16-bit compares are built from four 4-bit groups, each giving its
+  // greater and equal flags in parallel, then joined across the groups. The
+  // group flags are kept as wires, so that synthesis maps each group and the
+  // join apart and cannot fold them back into one ripple chain (a single
+  // 16-bit compare became eleven majority gates in a row). The
+  // specification's Revision B section asks 30% of slack of this stage.
+  (* keep *) logic [3:0] step_greater;
+  (* keep *) logic [3:0] step_equal;
+  (* keep *) logic [3:0] random_greater;
+  (* keep *) logic [3:0] random_equal;
+
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    assign step_greater[group]   = sojourn[4*group +: 4] > step_thresh[4*group +: 4];
+    assign step_equal[group]     = sojourn[4*group +: 4] == step_thresh[4*group +: 4];
+    assign random_greater[group] = sojourn_random[4*group +: 4] > sojourn_probability[4*group +: 4];
+    assign random_equal[group]   = sojourn_random[4*group +: 4] == sojourn_probability[4*group +: 4];
+  end
+
+  // a >= b from the group flags, most significant group first
+  function automatic logic at_least(input logic [3:0] greater, input logic [3:0] equal);
+    return greater[3]
+         | (equal[3] & greater[2])
+         | (equal[3] & equal[2] & greater[1])
+         | (equal[3] & equal[2] & equal[1] & (greater[0] | equal[0]));
+  endfunction
+
   logic    step_mark;
   logic    probability_fires;
   logic    fires;
   action_t action;
 
-  assign step_mark         = sojourn_queue[0] & (sojourn >= step_thresh);
-  assign probability_fires = (sojourn_probability == 16'hFFFF) | (sojourn_random < sojourn_probability);
+  assign step_mark         = sojourn_queue[0] & at_least(step_greater, step_equal);
+  assign probability_fires = (sojourn_probability == 16'hFFFF) | !at_least(random_greater, random_equal);
   assign fires             = step_mark | probability_fires;
 
   always_comb begin
