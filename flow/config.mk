@@ -34,6 +34,10 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CWP_SLVT_MAX_PCT = 28
+# Every repair_design round (floorplan, placement, global route) fixes slew
+# to 80% of the Liberty limit: run 07 left 106 pins over the specification's
+# 0.32 ns at SS once extracted, since global route's estimate was short.
+export SLEW_MARGIN     = 20
 
 # ---------------------------------------------------------------
 # Synthesis
@@ -43,6 +47,8 @@ export SYNTH_HIERARCHICAL   = 0
 export SYNTH_ARGS           = -noabc
 export ADDER_MAP_FILE       =
 export ABC_CLOCK_PERIOD_IN_PS = 1111
+# The flow's synthesis script, with flip-flops named after their registers
+export SYNTH_SCRIPT         = $(CWP_FLOW_DIR)/scripts/synth_names.tcl
 
 # ---------------------------------------------------------------
 # Floorplan
@@ -75,6 +81,11 @@ export POST_PDN_TCL        = $(CWP_FLOW_DIR)/scripts/check_supply.tcl
 export PLACE_DENSITY          = 0.45
 export POST_GLOBAL_PLACE_TCL  = $(CWP_FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(CWP_FLOW_DIR)/scripts/supply_connect.tcl
+# One site of padding each side of every cell, in global and detailed
+# placement: run 07's router left 1,092 M2 end-of-line keep-outs at cell
+# pins after two iterations (3,816 violations in all) with cells abutted.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # ---------------------------------------------------------------
 # Clock tree

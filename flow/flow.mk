@@ -11,6 +11,8 @@ PYTHON_EXE      ?= python3
 CWP_DESIGN_JSON ?= design.json
 CWP_WORK        ?= build/cwp
 CWP_THREADS     ?= 8
+# sign-off's parallel jobs, apart from the flow's threads
+SIGNOFF_JOBS    ?= 8
 
 CWP_RESULTS = $(CWP_WORK)/results/asap7/cwp/base
 CWP_LOGS    = $(CWP_WORK)/logs/asap7/cwp/base
@@ -45,7 +47,8 @@ CWP_RTL = $(shell $(PYTHON_EXE) flow/scripts/rtl_files.py $(CWP_DESIGN_JSON) fil
 # Stage inputs
 # ---------------------------------------------------------------
 # Files by content, and the config.mk sections that the stage reads.
-CWP_YOSYS_INPUTS     = $(CWP_DESIGN_JSON) $(CWP_RTL) flow/scripts/rtl_files.py
+CWP_YOSYS_INPUTS     = $(CWP_DESIGN_JSON) $(CWP_RTL) flow/scripts/rtl_files.py \
+                       flow/scripts/synth_names.tcl
 CWP_YOSYS_SECTIONS   = Sources|Corners and cells|Synthesis
 CWP_SYNTH_INPUTS     = $(CWP_RESULTS)/1_2_yosys.v flow/cwp.sdc
 CWP_SYNTH_SECTIONS   = Sources|Corners and cells
@@ -264,7 +267,7 @@ SIGNOFF_ARGS ?=
 
 signoff: test check-floorplan-bad $(CWP_STAMPS)/place.checked $(CWP_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/cwp.toml --out build/signoff/cwp -j $(CWP_THREADS) $(SIGNOFF_ARGS) | tee build/signoff_cwp.log; \
+	signoff run signoff/cwp.toml --out build/signoff/cwp -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_cwp.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -18,6 +18,16 @@ set stripe [expr {int(10.0 * $dbu)}]
 set vt [lindex [split $::env(TAP_CELL_NAME) _] end]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_$vt]
 set latch_master  [$db findMaster DLLx1_ASAP7_75t_$vt]
+set gate_master   [$db findMaster AND2x2_ASAP7_75t_$vt]
+set scan_mode_port [$block findBTerm scan_mode]
+if {$scan_mode_port eq "NULL"} {
+    error "scan_stitch: no scan_mode port"
+}
+set scan_mode_net [$scan_mode_port getNet]
+if {$scan_mode_net eq "NULL"} {
+    set scan_mode_net [odb::dbNet_create $block scan_mode]
+    $scan_mode_port connect $scan_mode_net
+}
 
 # ---------------------------------------------------------------
 # Flops by domain, in serpentine order
@@ -156,7 +166,7 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $chains] {
         error "scan_stitch: chain $chain has no core_clk flop after its cfg_clk flops"
     }
 
-    # output buffer at the pin, in place of the tie-off
+    # output gate at the pin, in place of the tie-off: scan_mode AND chain
     set out_net [$port_out getNet]
     set tied [expr {$out_net ne "NULL" && [llength [$out_net getBTerms]] == 1}]
     if {$tied} {
@@ -175,11 +185,12 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $chains] {
         set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
         $port_out connect $out_net
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $link
-    [$buffer findITerm Y] connect $out_net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $link
+    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm Y] connect $out_net
     lassign [pin_center $port_out] pin_x pin_y
-    place_near $buffer $pin_x $pin_y
+    place_near $gate $pin_x $pin_y
 
     puts $report [format "%d\t%d\t%s\t%s\t%s" $chain [llength $flops] [[lindex $flops 0] getName] \
         [[lindex $flops end] getName] [expr {$lockup eq "" ? "-" : [$lockup getName]}]]

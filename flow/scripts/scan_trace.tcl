@@ -85,8 +85,9 @@ namespace eval cwp {
         return [string match SDFH* [[$inst getMaster] getName]]
     }
 
-    # The scan links a net reaches through buffers and lockup latches: a
-    # list of {si INST}, {latch INST} and {port NAME}.
+    # The scan links a net reaches through buffers, lockup latches and the
+    # scan_mode gates at the outputs: a list of {si INST}, {latch INST} and
+    # {port NAME}.
     proc scan_links {net} {
         set found {}
         if {$net eq "NULL"} {
@@ -106,7 +107,8 @@ namespace eval cwp {
                 lappend found [list si $inst]
             } elseif {[string match DLL* $master] && $pin eq "D"} {
                 lappend found [list latch $inst]
-            } elseif {[regexp {^(BUF|HB)} $master]} {
+            } elseif {[regexp {^(BUF|HB)} $master] ||
+                      ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
                 lappend found {*}[scan_links [[$inst findITerm Y] getNet]]
             }
         }

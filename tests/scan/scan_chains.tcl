@@ -4,8 +4,40 @@
 
 namespace eval scan {
 
-    # Scan ends that a net reaches through buffers and inverters: a list of
-    # {kind instance inversions}, where kind is si, latch or port.
+    # Whether the other input of a two-input AND gate comes from the
+    # scan_mode port through buffers only; the shift bench holds scan_mode
+    # at 1, so that the gate then passes PIN.
+    proc held_by_scan_mode {inst pin} {
+        set other [expr {$pin eq "A" ? "B" : "A"}]
+        set iterm [$inst findITerm $other]
+        if {$iterm eq "NULL"} {
+            return 0
+        }
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_mode"} {
+                    return 1
+                }
+            }
+            set driver "NULL"
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver $candidate
+                }
+            }
+            if {$driver eq "NULL" ||
+                ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+                return 0
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        return 0
+    }
+
+    # Scan ends that a net reaches through buffers, inverters and AND gates
+    # opened by scan_mode: a list of {kind instance inversions}, where kind is
+    # si, latch or port.
     proc links {net inversions} {
         set found {}
         if {$net eq "NULL"} {
@@ -26,6 +58,8 @@ namespace eval scan {
             } elseif {[string match DLL* $master] && $pin eq "D"} {
                 lappend found [list latch $inst $inversions]
             } elseif {[regexp {^(BUF|HB)} $master]} {
+                lappend found {*}[links [[$inst findITerm Y] getNet] $inversions]
+            } elseif {[regexp {^AND2} $master] && [held_by_scan_mode $inst $pin]} {
                 lappend found {*}[links [[$inst findITerm Y] getNet] $inversions]
             } elseif {[regexp {^(INV|CKINV)} $master]} {
                 lappend found {*}[links [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
