@@ -45,6 +45,7 @@ proc first_stage {inst} {
 
 set table [open $::env(RESULTS_DIR)/cwp_scan_chains.tsv w]
 puts $table "chain\tlength\tfirst\tlast\tlockup"
+set link_buffers {}
 set links_before 0
 set links_after 0
 set length_before 0
@@ -70,14 +71,21 @@ foreach chain [cwp::trace_chains $block] {
         set body [lrange $elements [expr {$position + 1}] end]
     }
 
-    # every link of the body is direct: QN of one flop to SI of the next
+    # every link of the body runs from QN of one flop to SI of the next,
+    # directly or through buffers that placement's repair added; those
+    # buffers are noted, and removed below once the links are rewired
     set previous ""
     foreach flop $body {
         if {![cwp::is_scan_flop $flop]} {
             error "scan_reorder: chain $index holds [$flop getName] after its lockup"
         }
         if {$previous ne "" && [[$flop findITerm SI] getNet] ne [[$previous findITerm QN] getNet]} {
-            error "scan_reorder: the link into [$flop getName] is not direct"
+            lassign [cwp::data_source [$flop findITerm SI]] kind source
+            if {$kind ne "flop" || $source ne $previous} {
+                error "scan_reorder: the link into [$flop getName] does not come from [$previous getName]"
+            }
+            lassign [cwp::driver [[$flop findITerm SI] getNet]] kind driver
+            lappend link_buffers [$driver getInst]
         }
         set previous $flop
     }
@@ -160,6 +168,40 @@ foreach chain [cwp::trace_chains $block] {
 }
 close $table
 
+# buffers that carried a scan link and now drive nothing go, and so do the
+# buffers ahead of them that are left driving nothing
+proc sink_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+set removed 0
+set pending [lsort -unique $link_buffers]
+while {[llength $pending] > 0} {
+    set next {}
+    foreach buffer $pending {
+        set out [[$buffer findITerm Y] getNet]
+        if {$out ne "NULL" && [sink_count $out] > 0} continue
+        set in [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        incr removed
+        if {$out ne "NULL"} {
+            odb::dbNet_destroy $out
+        }
+        if {$in ne "NULL" && [sink_count $in] == 0} {
+            lassign [cwp::driver $in] kind driver
+            if {$kind eq "pin" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+                lappend next [$driver getInst]
+            }
+        }
+    }
+    set pending [lsort -unique $next]
+}
+
 # the chains are traced again: each must run from its input to its output
 set elements_total 0
 foreach chain [cwp::trace_chains $block] {
@@ -169,5 +211,5 @@ foreach chain [cwp::trace_chains $block] {
     }
     incr elements_total [llength $elements]
 }
-puts [format "scan_reorder: %d chain elements; links between clock nets %d before, %d after; link length %.0f um before, %.0f um after" \
-          $elements_total $links_before $links_after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
+puts [format "scan_reorder: %d chain elements; links between clock nets %d before, %d after; link length %.0f um before, %.0f um after; %d link buffers removed" \
+          $elements_total $links_before $links_after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}] $removed]
