@@ -28,6 +28,14 @@ if {$scan_mode_net eq "NULL"} {
     set scan_mode_net [odb::dbNet_create $block scan_mode]
     $scan_mode_port connect $scan_mode_net
 }
+# The gates take scan_mode from a buffer of their own, placed among the
+# scan_out pins: the port's net is held constant by case analysis, so
+# placement's repair leaves it alone, and with the sixteen gates on it run
+# 08 read 435 to 443 ps of slew at their inputs at global route.
+set gate_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_$vt] scan_mode_gate_buffer]
+[$gate_buffer findITerm A] connect $scan_mode_net
+set gate_enable_net [odb::dbNet_create $block scan_mode_gates]
+[$gate_buffer findITerm Y] connect $gate_enable_net
 
 # ---------------------------------------------------------------
 # Flops by domain, in serpentine order
@@ -187,7 +195,7 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $chains] {
     }
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $link
-    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm B] connect $gate_enable_net
     [$gate findITerm Y] connect $out_net
     lassign [pin_center $port_out] pin_x pin_y
     place_near $gate $pin_x $pin_y
@@ -196,6 +204,16 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $chains] {
         [[lindex $flops end] getName] [expr {$lockup eq "" ? "-" : [$lockup getName]}]]
 }
 close $report
+
+# the gates' buffer at the middle of the scan_out pins
+set sum_x 0
+set sum_y 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [pin_center [$block findBTerm "scan_out\[$chain\]"]] pin_x pin_y
+    incr sum_x $pin_x
+    incr sum_y $pin_y
+}
+place_near $gate_buffer [expr {$sum_x / $chain_count}] [expr {$sum_y / $chain_count}]
 
 # tie cells left driving nothing
 foreach inst [lsort -unique $ties] {
