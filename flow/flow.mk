@@ -71,7 +71,8 @@ CWP_ROUTE_INPUTS     = $(CWP_RESULTS)/5_1_grt.odb $(CWP_RESULTS)/5_1_grt.sdc flo
                        flow/scripts/eco_extract.tcl \
                        flow/scripts/route_pre.tcl
 CWP_ROUTE_SECTIONS   = Corners and cells|Routing|Detailed routing
-CWP_FINAL_INPUTS     = $(CWP_RESULTS)/5_route.odb $(CWP_RESULTS)/5_route.sdc flow/scripts/final_pre.tcl
+CWP_FINAL_INPUTS     = $(CWP_RESULTS)/5_route.odb $(CWP_RESULTS)/5_route.sdc flow/scripts/final_pre.tcl \
+                       flow/scripts/eco_vt.tcl $(CWP_RESULTS)/5_2_eco.spef
 CWP_FINAL_SECTIONS   = Corners and cells|Routing|Detailed routing|Finishing
 CWP_CTS_EXTRA        = $(CWP_DONT_USE_LATE)
 CWP_GRT_EXTRA        = $(CWP_DONT_USE_LATE)
