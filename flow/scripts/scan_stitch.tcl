@@ -193,12 +193,19 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $chains] {
         set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
         $port_out connect $out_net
     }
+    # sign-off wants a buffer between a port and logic (run 08: the gates
+    # drove the ports directly), so the gate feeds a buffer at the pin
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $link
     [$gate findITerm B] connect $gate_enable_net
-    [$gate findITerm Y] connect $out_net
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $gated_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $out_net
     lassign [pin_center $port_out] pin_x pin_y
     place_near $gate $pin_x $pin_y
+    place_near $buffer $pin_x $pin_y
 
     puts $report [format "%d\t%d\t%s\t%s\t%s" $chain [llength $flops] [[lindex $flops 0] getName] \
         [[lindex $flops end] getName] [expr {$lockup eq "" ? "-" : [$lockup getName]}]]
