@@ -18,6 +18,7 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    06   scan order, layer usage   global route  -0.78     -0.78     +17.3      0         n/a    124,053  18,134      7fa9f97
    07   first GDS, full sign-off  sign-off      +17.70    0         +8.85      0         3,816  124,053  18,134      7fa9f97
    07b  run 07, ECO step fixed    drc, routing  +17.70    0         +8.85      0         3,816  124,053  18,134      7fa9f97
+   08   empty build folder        final         +40.70    0         +4.41      0         3,537  123,896  18,125      61220ab
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -32,7 +33,11 @@ extracted layout (setup at SS, hold at FF, functional mode), and its DRC
 count is the router's own (sign-off's checker found 46,050 markers, most of
 them where the ECO step had dropped the router's patch wires). Run 07b
 reran the fixed ECO step, fill, final and GDS by hand on run 07's route,
-and sign-off's drc, lvs and routing groups on them (2,725 checker markers). Cells count
+and sign-off's drc, lvs and routing groups on them (2,725 checker markers). Run 08
+started ``make signoff`` in an empty build folder on the flow of commit
+d005498; its final stage and sign-off ran on commit 9f5b7c1 (Vt-swap ECO),
+its slack is the flow's final report (one SPEF for both corners), and its
+DRC count is the router's own. Cells count
 taps and exclude fill. The commit column names the RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
