@@ -81,6 +81,9 @@ export POST_PDN_TCL        = $(CWP_FLOW_DIR)/scripts/check_supply.tcl
 export PLACE_DENSITY          = 0.45
 export POST_GLOBAL_PLACE_TCL  = $(CWP_FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(CWP_FLOW_DIR)/scripts/supply_connect.tcl
+# Placement's repair passes over the nets behind scan_mode, which case
+# analysis holds: a second pass with the hold lifted (resize_post.tcl).
+export POST_RESIZE_TCL        = $(CWP_FLOW_DIR)/scripts/resize_post.tcl
 # One site of padding each side of every cell, in global and detailed
 # placement: run 07's router left 1,092 M2 end-of-line keep-outs at cell
 # pins after two iterations (3,816 violations in all) with cells abutted.

@@ -58,7 +58,7 @@ CWP_FLOORPLAN_INPUTS = $(CWP_RESULTS)/1_synth.odb $(CWP_RESULTS)/1_synth.sdc \
 CWP_FLOORPLAN_SECTIONS = Sources|Corners and cells|Floorplan
 CWP_PLACE_INPUTS     = $(CWP_RESULTS)/2_floorplan.odb $(CWP_RESULTS)/2_floorplan.sdc \
                        flow/scripts/scan_stitch.tcl flow/scripts/scan_trace.tcl \
-                       flow/scripts/supply_connect.tcl
+                       flow/scripts/supply_connect.tcl flow/scripts/resize_post.tcl
 CWP_PLACE_SECTIONS   = Corners and cells|Floorplan|Placement
 CWP_CTS_INPUTS       = $(CWP_RESULTS)/3_place.odb $(CWP_RESULTS)/3_place.sdc flow/cwp.sdc \
                        flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/spare_cells.tcl \
