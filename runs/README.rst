@@ -19,6 +19,7 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    07   first GDS, full sign-off  sign-off      +17.70    0         +8.85      0         3,816  124,053  18,134      7fa9f97
    07b  run 07, ECO step fixed    drc, routing  +17.70    0         +8.85      0         3,816  124,053  18,134      7fa9f97
    08   empty build folder        final         +40.70    0         +4.41      0         3,537  123,896  18,125      61220ab
+   09   one make signoff          sign-off      +18.11    0         +5.22      0         3,467  123,900  18,124      61220ab
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -37,9 +38,12 @@ and sign-off's drc, lvs and routing groups on them (2,725 checker markers). Run 
 started ``make signoff`` in an empty build folder on the flow of commit
 d005498; its final stage and sign-off ran on commit 9f5b7c1 (Vt-swap ECO),
 its slack is the flow's final report (one SPEF for both corners), and its
-DRC count is the router's own. Cells count
+DRC count is the router's own. Run 09 is one ``make signoff`` from an empty
+build folder on commit 008de7c; its slack is sign-off's on the extracted
+layout, and its DRC count is the router's own. Cells count
 taps and exclude fill. The commit column names the RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
 (``make signoff SIGNOFF_ARGS=--record``) writes the figures of a full
-sign-off run to it. The current file is run 07's.
+sign-off run to it. The current file is run 09's (its second sign-off run,
+with run 09's rows in signoff/pending).
