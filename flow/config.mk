@@ -44,10 +44,14 @@ export SLEW_MARGIN     = 20
 # ---------------------------------------------------------------
 export SYNTH_HDL_FRONTEND   = slang
 export SYNTH_HIERARCHICAL   = 0
-export SYNTH_ARGS           = -noabc
+# -nofsm: state machines keep the RTL's encoding and register names, so that
+# sign-off's RTL comparison pairs them (run 09: 213 bits of 52 registers
+# were recoded and found no partner).
+export SYNTH_ARGS           = -noabc -nofsm
 export ADDER_MAP_FILE       =
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 # The flow's synthesis script, with flip-flops named after their registers
+# and kept from merging
 export SYNTH_SCRIPT         = $(CWP_FLOW_DIR)/scripts/synth_names.tcl
 
 # ---------------------------------------------------------------

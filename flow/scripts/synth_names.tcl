@@ -8,6 +8,27 @@
 # each flip-flop cell takes the name of the wire that it drives, so that
 # dfflibmap, the scan swap and the layout keep the register's name.
 
+# The flip-flops are also kept from merging and sweeping. Run 09's final
+# netlist, in which synthesis had merged equal registers (such as
+# u_ring.decode_chan into u_ring.previous_chan_q, and the units' reset_q
+# copies into one), failed sign-off's RTL comparison: 416 registers of the
+# RTL had no partner, and 15,839 registers' next states differed. On the
+# synthesised netlist alone, the same comparison read 15,827 differing
+# registers as synthesised, 16,241 with -nofsm alone, and 416 with -nofsm
+# and the flip-flops kept (20,811 flops against 20,734, 98,536 cells against
+# 98,261). The flow's first call of synth (coarse synthesis) comes here: the
+# processes become flip-flop cells, which take the keep attribute.
+
+proc synth {args} {
+    if {![info exists ::cwp_flops_kept]} {
+        set ::cwp_flops_kept 1
+        yosys proc
+        yosys setattr -set keep 1 {t:$dff} {t:$adff} {t:$ff}
+        puts "synth_names: flip-flops kept from merging"
+    }
+    yosys synth {*}$args
+}
+
 proc renames {args} {
     yosys rename -wire t:*DFF*
     puts "synth_names: flip-flops named after the registers they drive"
