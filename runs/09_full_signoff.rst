@@ -178,9 +178,29 @@ that runs the flow's coarse synthesis on the canonical RTL (``synth -top cwp
 -flatten -run :fine``) shows ``u_ring.decode_chan`` driven by the wire
 ``u_ring.previous_chan_q``: both registers load ``request_chan_q`` on every
 clock, and the merge of identical cells made them one. ``phy_rd_profile``
-comes out of a sliced register whose bit 2 follows bit 1. Which of the 416
-registers are merges of this kind, and why sign-off does not pair them,
-is not yet read; the fix is open.
+comes out of a sliced register whose bit 2 follows bit 1. Of the 416,
+213 bits in 52 registers are state machines that synthesis recoded (such as
+``u_sched.u_frame_pick``'s pointers, ``u_pack.wb_used``,
+``u_pi_sweep.state``); most of the rest are merges of this kind or
+registers held constant at PROFILES = 2.
+
+To find which synthesis step to change, sign-off's rtl group alone
+(``signoff run ... --only rtl`` with its own --out, from a configuration in
+the build folder whose odb is the synthesised database ``1_synth.odb``) ran
+on three synthesised netlists::
+
+   as synthesised (run 09)           15,827 of 20,412 registers differ, 3 outputs, 720 SRAM inputs; 461 without partner
+   SYNTH_ARGS -noabc -nofsm          16,241 of 20,432 registers differ, 3 outputs, 724 SRAM inputs; 434 without partner
+   -nofsm, flip-flops kept           416 of 20,801 registers differ; outputs and SRAM inputs pass; 77 without partner
+
+The third keeps every flip-flop cell from merging and sweeping (a keep
+attribute set after the processes are converted, ahead of coarse
+synthesis): 20,811 flops against 20,734 and 98,536 cells against 98,261.
+Its remaining 416 registers lie in ``u_pack`` and its return path
+(``ctx_eo``, ``slot_total``, ``slot_eo``, the return path's counters and
+entries, and CRC registers that sign-off could not decide and left to its
+random runs). The structure group on that netlist finds only the scan ports
+that layout adds. Commit 4c36173 makes this the flow's synthesis.
 
 Own checks
 ==========
@@ -215,6 +235,6 @@ What follows
   run 09's global placement: 2 slew violations found, 5 buffers inserted
   in 2 nets, the inverter resized. The eight pins at 0.3201 to 0.3230 ns
   need the ECO step's repair, which the routing cap holds back.
-* rtl: trace the 416 registers without a partner to the synthesis steps
-  that removed or merged them.
+* rtl: commit 4c36173 through a layout, then the 416 registers of
+  ``u_pack`` that still differ on the synthesised netlist.
 * Detailed routing to convergence, then routing, DRC and LVS.
