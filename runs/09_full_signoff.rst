@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Run 09: one make signoff from an empty build folder, sign-off finished
-=====================================================================
+======================================================================
 
 Run 09 is ``make signoff CWP_THREADS=12 SIGNOFF_JOBS=12
 SIGNOFF_ARGS=--record`` on commit 008de7c (RTL of commit 61220ab, frozen),
