@@ -125,7 +125,7 @@ revb-layout: $(REVB_RESULTS)/6_final.odb
 revb-gds: $(REVB_RESULTS)/6_final.gds
 
 # Revision A's database is never rebuilt from here: it is frozen
-$(REVB_RESULTS)/5_2_ramp.odb: $(REVB_ECO)/ramp_cones.v eco/ramp_eco.tcl flow/scripts/scan_trace.tcl
+$(REVB_RESULTS)/5_2_ramp.odb: $(REVB_ECO)/ramp_cones.v eco/ramp_eco.tcl flow/scripts/scan_trace.tcl flow/scripts/padding.tcl
 	@for file in $(REVB_BASE)/6_final.odb $(REVB_BASE)/6_final.sdc; do \
 	  [ -f $$file ] || { echo "revb: no $$file of revision A" >&2; exit 1; }; \
 	done
@@ -148,7 +148,7 @@ revb-eco-bad: $(REVB_ECO)/ramp_cones.v
 # Extraction and repair as in the flow's route stage. The repair's own
 # count of changed cells joins the ECO's, and the sum must stay within the
 # budget.
-$(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_2_ramp.odb flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl
+$(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_2_ramp.odb flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/padding.tcl
 	rm -f $(REVB_RESULTS)/5_2_route.odb
 	$(REVB_ORFS) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
 	  CWP_ECO_IN=$< CWP_ECO_SPEF=$(REVB_RESULTS)/5_2_eco.spef
@@ -207,3 +207,26 @@ revb-equiv-bad: $(REVB_CUT) eco/ramp_equiv.py
 	sed '0,/NAND2x1_ASAP7_75t_L/s//NOR2x1_ASAP7_75t_L/' $(REVB_CUT) > $(REVB_RESULTS)/$(REVB_CUT_STAGE)_cut_bad.v
 	flow/scripts/expect_failure.sh "RAMP EQUIV FAIL" \
 	  $(REVB_EQUIV) --cut $(REVB_RESULTS)/$(REVB_CUT_STAGE)_cut_bad.v --out $(REVB_WORK)/equiv/$(REVB_CUT_STAGE)_bad
+
+# ---------------------------------------------------------------
+# Revision B's sign-off
+# ---------------------------------------------------------------
+# After revision A's (make signoff runs it last): the bench on the patched
+# RTL, the reference synthesis, the layout ECO to the GDS, the proof of the
+# changed registers, every group of sign-off in both modes, and the own
+# checks on revision B's final database. The decision stage has used its
+# slack for the ramp, so its check asks only that the stage meets timing.
+REVB_OWN_CHECKS = own-scan-sim own-placed own-mark-slack own-clock-tree
+REVB_SIGNOFF_STEPS = revb-test revb-synth revb-gds revb-equiv
+
+.PHONY: signoff-b
+signoff-b:
+	status=0; \
+	for step in $(REVB_SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff-b: $$step FAIL"; status=1; }; \
+	done; \
+	signoff run signoff/cwp_b.toml --out build/signoff/cwp_b -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_cwp_b.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_DIR=build/scan_b SCAN_FINAL_ODB=$(REVB_RESULTS)/6_final.odb \
+	  SCAN_OWN_CHECKS='$(REVB_OWN_CHECKS)' SCAN_MARK_SLACK_PCT=0 || status=1; \
+	exit $$status

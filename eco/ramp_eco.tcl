@@ -510,8 +510,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $new_cells] + [llength $new_flops] > 0} {
-    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    source $::env(CWP_FLOW_DIR)/scripts/padding.tcl
     detailed_placement
 }
 foreach inst $locked {

@@ -93,6 +93,12 @@ export POST_RESIZE_TCL        = $(CWP_FLOW_DIR)/scripts/resize_post.tcl
 # pins after two iterations (3,816 violations in all) with cells abutted.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# Two sites each side of the scan flops in every legalisation
+# (padding.tcl). SDFHx1's scan enable is an M2 strip across nearly the
+# whole cell, 0.12 um from its right edge, on the track beside the rail;
+# it carried 659 of the 2,887 router violations after run 13's second
+# iteration, the most of any pin.
+export CWP_PAD_MASTERS = SDFHx1_ASAP7_75t_L 2
 
 # ---------------------------------------------------------------
 # Clock tree

@@ -28,8 +28,13 @@ CWP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* $(CWP_HARD_PINS
 # 32 violations per 1,000 cells (AO221x1 627, OA33x2 606, AO33x2 216,
 # OA222x2 178, AO32x1 142), 454 violations on 1,271 cells. OAI22x1 (72)
 # kept three times the average after the third iteration (280 of 2,262).
-CWP_HARD_PINS = AO221x1_ASAP7* OA33x2_ASAP7* AO33x2_ASAP7* OA222x2_ASAP7* AO32x1_ASAP7* \
-                OAI22x1_ASAP7*
+#
+# Run 13, with those out, moved to their neighbours: after its second
+# iteration OA22x2 carried 81 per 1,000 (499 on 6,136 cells), AO221x2
+# 486, AO222x2 174 and AO32x2 82, against an average of 25. The AO221,
+# AO222, AO32 and OA22 families are kept out whole.
+CWP_HARD_PINS = AO221x1_ASAP7* AO221x2_ASAP7* OA33x2_ASAP7* AO33x2_ASAP7* OA222x2_ASAP7* \
+                AO222x2_ASAP7* AO32x1_ASAP7* AO32x2_ASAP7* OA22x2_ASAP7* OAI22x1_ASAP7*
 
 # From the clock tree on, hold repair may use the HB delay cells, which the
 # platform's *xp* pattern bars: without them each SRAM input took a chain
@@ -66,19 +71,20 @@ CWP_FLOORPLAN_INPUTS = $(CWP_RESULTS)/1_synth.odb $(CWP_RESULTS)/1_synth.sdc \
 CWP_FLOORPLAN_SECTIONS = Sources|Corners and cells|Floorplan
 CWP_PLACE_INPUTS     = $(CWP_RESULTS)/2_floorplan.odb $(CWP_RESULTS)/2_floorplan.sdc \
                        flow/scripts/scan_stitch.tcl flow/scripts/scan_trace.tcl \
-                       flow/scripts/supply_connect.tcl flow/scripts/resize_post.tcl
+                       flow/scripts/supply_connect.tcl flow/scripts/resize_post.tcl \
+                       flow/scripts/padding.tcl
 CWP_PLACE_SECTIONS   = Corners and cells|Floorplan|Placement
 CWP_CTS_INPUTS       = $(CWP_RESULTS)/3_place.odb $(CWP_RESULTS)/3_place.sdc flow/cwp.sdc \
                        flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/spare_cells.tcl \
-                       flow/scripts/scan_reorder.tcl flow/scripts/scan_trace.tcl
-CWP_CTS_SECTIONS     = Corners and cells|Clock tree
+                       flow/scripts/scan_reorder.tcl flow/scripts/scan_trace.tcl flow/scripts/padding.tcl
+CWP_CTS_SECTIONS     = Corners and cells|Placement|Clock tree
 CWP_GRT_INPUTS       = $(CWP_RESULTS)/4_cts.odb $(CWP_RESULTS)/4_cts.sdc \
-                       $(wildcard flow/scripts/groute_pre.tcl)
-CWP_GRT_SECTIONS     = Corners and cells|Routing
+                       $(wildcard flow/scripts/groute_pre.tcl) flow/scripts/padding.tcl
+CWP_GRT_SECTIONS     = Corners and cells|Placement|Routing
 CWP_ROUTE_INPUTS     = $(CWP_RESULTS)/5_1_grt.odb $(CWP_RESULTS)/5_1_grt.sdc flow/scripts/eco_route.tcl \
                        flow/scripts/eco_extract.tcl \
-                       flow/scripts/route_pre.tcl
-CWP_ROUTE_SECTIONS   = Corners and cells|Routing|Detailed routing
+                       flow/scripts/route_pre.tcl flow/scripts/padding.tcl
+CWP_ROUTE_SECTIONS   = Corners and cells|Placement|Routing|Detailed routing
 CWP_FINAL_INPUTS     = $(CWP_RESULTS)/5_route.odb $(CWP_RESULTS)/5_route.sdc flow/scripts/final_pre.tcl \
                        flow/scripts/eco_vt.tcl $(CWP_RESULTS)/5_2_eco.spef
 CWP_FINAL_SECTIONS   = Corners and cells|Routing|Detailed routing|Finishing
@@ -285,8 +291,8 @@ views: $(CWP_VIEWS_ODB) $(CWP_VIEWS_GDS) flow/scripts/views.tcl flow/cwp_views.s
 # ---------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------
-# The project's own checks run first, then every group of sign-off in
-# both modes on the final database and GDS. SIGNOFF_ARGS=--record writes
+# Every group of sign-off in both modes on the final database and GDS,
+# then the project's own checks, then revision B (signoff-b in eco.mk). SIGNOFF_ARGS=--record writes
 # the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -295,4 +301,5 @@ signoff: test check-floorplan-bad $(CWP_STAMPS)/place.checked $(CWP_RESULTS)/6_f
 	signoff run signoff/cwp.toml --out build/signoff/cwp -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_cwp.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
 	exit $$status

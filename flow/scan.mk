@@ -188,8 +188,9 @@ SCAN_MARK_SLACK = $(SCAN_ORFS) RUN_SCRIPT=flow/scripts/check_mark_slack.tcl CORN
 own-clock-tree:
 	$(MAKE) --no-print-directory -f $(SCAN_MAKEFILE) check-clock-tree CLOCK_ODB=$(SCAN_FINAL_ODB)
 
+SCAN_MARK_SLACK_PCT ?= 30
 own-mark-slack: $(SCAN_FINAL_DB)
-	$(SCAN_MARK_SLACK) RUN_LOG_NAME_STEM=check_mark_slack CWP_MARK_SLACK_PCT=30
+	$(SCAN_MARK_SLACK) RUN_LOG_NAME_STEM=check_mark_slack CWP_MARK_SLACK_PCT=$(SCAN_MARK_SLACK_PCT)
 
 own-mark-slack-bad: $(SCAN_FINAL_DB)
 	flow/scripts/expect_failure.sh "FAIL: the decision stage has" \

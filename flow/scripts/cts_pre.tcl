@@ -8,6 +8,9 @@
 
 set_wire_rc -clock -layer M5
 
+# Padding for the legalisations after the tree and its repair
+source $::env(CWP_FLOW_DIR)/scripts/padding.tcl
+
 set ::cwp_sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue

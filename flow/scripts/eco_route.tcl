@@ -81,6 +81,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+source $::env(CWP_FLOW_DIR)/scripts/padding.tcl
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -12,3 +12,6 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
+
+# Padding for the legalisation after global route's repair
+source $::env(CWP_FLOW_DIR)/scripts/padding.tcl

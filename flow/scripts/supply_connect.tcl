@@ -5,3 +5,6 @@
 # the grid's global connection rules are applied again before legalisation.
 
 global_connect
+
+# Padding for the legalisation that follows
+source $::env(CWP_FLOW_DIR)/scripts/padding.tcl
