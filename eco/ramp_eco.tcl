@@ -339,8 +339,40 @@ if {$compare_pins == 0} {
     error "ramp_eco: no compare pin of the decision registers is on a step-threshold net"
 }
 
-# A compare gate that also feeds logic outside the cone would change that
-# logic as well
+# A compare gate that also drives logic outside the cone directly (the
+# register read-back shares the threshold's inverters with the compare)
+# is split: a copy of it, on the same inputs, takes the outside loads, and
+# the original is left to the cone. The copies count as added cells.
+set split_cells {}
+foreach inst [lsort -unique $rewired] {
+    set outside {}
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[dict exists $targets [$load getId]] || [dict exists $cone [$load getId]]} continue
+        lappend outside $iterm
+    }
+    if {[llength $outside] == 0} continue
+    set copy [odb::dbInst_create $block [$inst getMaster] "ramp_eco_keep_[llength $split_cells]"]
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            reconnect [$copy findITerm [[$iterm getMTerm] getName]] [$iterm getNet]
+        }
+    }
+    set kept [odb::dbNet_create $block "ramp_eco_keep_net_[llength $split_cells]"]
+    reconnect [output_iterm $copy] $kept
+    foreach iterm $outside {
+        reconnect $iterm $kept
+    }
+    puts "ramp_eco: [$inst getName] split, [llength $outside] loads outside the cone moved to [$copy getName]"
+    lappend split_cells $copy
+}
+
+# A compare gate that still feeds logic outside the cone, through other
+# gates, would change that logic as well
 set pending $rewired
 set seen [dict create]
 while {[llength $pending] > 0} {
@@ -402,7 +434,7 @@ proc wrapper_net {name} {
 set wrapper_nets [dict create]
 set from_spares 0
 set new_gates 0
-set new_cells {}
+set new_cells $split_cells
 foreach {match master_name cell_name pins} [regexp -all -inline {\n\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+(\S+)\s*\(([^;]*)\);} $netlist] {
     set spares [expr {[dict exists $spare_gates $master_name] ? [dict get $spare_gates $master_name] : {}}]
     if {[llength $spares] > 0} {
