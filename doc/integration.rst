@@ -373,13 +373,16 @@ own, and the constraints of each mode afterwards with both corners' SPEF.
    =====================================================================  ================================================
    Command                                                                Result
    =====================================================================  ================================================
-   ``make views``                                                         the flow to the final database and GDS where
-                                                                          they are not current, then revision A's views
-                                                                          in build/views/a
-   ``make views CWP_VIEWS_ODB=<final database> CWP_VIEWS=build/views/b``  revision B's views from its final database, with
-                                                                          its GDS beside it (``CWP_VIEWS_GDS`` names
-                                                                          another)
-   ``make signoff``                                                       the flow, sign-off and the project's own checks
+   ``make views``                                                         both revisions' views: the flow, and revision
+                                                                          B's ECO, to their final databases and GDS
+                                                                          where they are not current, then
+                                                                          build/views/a and build/views/b
+   ``make views-a``, ``make views-b``                                     one revision's views
+   ``make views-one CWP_VIEWS_ODB=<final database> CWP_VIEWS=<folder>``   views of any final database, with its GDS
+                                                                          beside it (``CWP_VIEWS_GDS`` names another)
+   ``make signoff``                                                       both revisions: the flow, sign-off and the
+                                                                          project's own checks of revision A, then
+                                                                          revision B's ECO, sign-off and own checks
    =====================================================================  ================================================
 
 Run 09's layout is the latest that sign-off has measured, and it is not

@@ -263,12 +263,13 @@ $(CWP_RESULTS)/6_final.gds: $(CWP_RESULTS)/6_final.odb
 # ---------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------
-# Revision A's views come from the flow's final database and GDS. Another
-# revision names its own final database, with its GDS beside it, and a
-# folder of its own:
-#   make views CWP_VIEWS_ODB=<final database> CWP_VIEWS=build/views/b
-# Each corner's timing view is written in a session of its own, and then
-# each mode's constraints, with both corners' SPEF.
+# make views builds both revisions' views: revision A's from the flow's
+# final database and GDS (build/views/a), revision B's from the ECO's
+# (build/views/b). make views-one builds one revision's, named by
+#   make views-one CWP_VIEWS_ODB=<final database> CWP_VIEWS=<folder>
+# with its GDS beside the database. Each corner's timing view is written in
+# a session of its own, and then each mode's constraints, with both
+# corners' SPEF.
 CWP_VIEWS     ?= build/views/a
 CWP_VIEWS_ODB ?= $(CWP_RESULTS)/6_final.odb
 CWP_VIEWS_GDS ?= $(basename $(CWP_VIEWS_ODB)).gds
@@ -276,7 +277,17 @@ CWP_VIEWS_RUN  = $(CWP_ORFS_LATE) run RUN_SCRIPT=flow/scripts/views.tcl \
                  CWP_VIEWS_ODB=$(CWP_VIEWS_ODB) CWP_VIEWS_DIR=$(CWP_VIEWS)
 CWP_VIEWS_LOG  = views_$(notdir $(CWP_VIEWS))
 
-views: $(CWP_VIEWS_ODB) $(CWP_VIEWS_GDS) flow/scripts/views.tcl flow/cwp_views.sdc
+.PHONY: views-one views-a views-b
+
+views: views-a views-b
+
+views-a: $(CWP_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views-one CWP_VIEWS=build/views/a CWP_VIEWS_ODB=$(CWP_RESULTS)/6_final.odb
+
+views-b: revb-gds
+	$(MAKE) --no-print-directory views-one CWP_VIEWS=build/views/b CWP_VIEWS_ODB=$(REVB_RESULTS)/6_final.odb
+
+views-one: $(CWP_VIEWS_ODB) $(CWP_VIEWS_GDS) flow/scripts/views.tcl flow/cwp_views.sdc
 	@mkdir -p $(CWP_VIEWS)
 	rm -f $(CWP_VIEWS)/cwp*
 	sha256sum $(CWP_VIEWS_ODB) $(CWP_VIEWS_GDS) > $(CWP_VIEWS)/cwp_sources.sha256
