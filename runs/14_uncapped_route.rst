@@ -92,4 +92,88 @@ Global route
 Detailed routing
 ================
 
-(to be filled from 5_2_route.log)
+The router converged, with no cap, in 1:47:36 (``5_2_route.log``)::
+
+   [INFO DRT-0199]   Number of violations = 31010.
+   [INFO DRT-0267] cpu time = 05:57:19, elapsed time = 00:31:40, memory = 37531.82 (MB), peak = 40541.31 (MB)
+   [INFO DRT-0199]   Number of violations = 2550.
+   [INFO DRT-0267] cpu time = 08:50:06, elapsed time = 00:46:09, memory = 40582.26 (MB), peak = 44949.50 (MB)
+   [INFO DRT-0199]   Number of violations = 1087.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 20:13:45, elapsed time = 01:47:36, memory = 38819.48 (MB), peak = 44949.50 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+.. table:: The router's iterations
+
+   ===========  =======  =======  =======  =======
+   Iteration    Run 09   Run 12   Run 13   Run 14
+   ===========  =======  =======  =======  =======
+   0            30,642   31,626   30,862   31,010
+   1            3,467    3,673    2,887    2,550
+   2            capped   2,262    capped   1,087
+   3            capped   stopped  capped   8
+   4            capped   stopped  capped   0
+   ===========  =======  =======  =======  =======
+
+The per-iteration reports were not read by cause in this run.
+
+ECO step and finishing
+======================
+
+::
+
+   eco_route before: setup 33.04 ps, hold 4.34 ps, setup TNS 0.0 ps, slew violations 0
+   eco_route: slew, setup and hold met after extraction, no repair
+
+Sign-off of revision A
+======================
+
+``signoff run signoff/cwp.toml --record`` on the final database and GDS
+(``build/signoff_cwp.log``)::
+
+   FAIL  lvs          7 of 8 items passed, 449 s
+           fail pending/*: nothing fails under the pending row cwp:lvs: remove the row
+   FAIL  electrical   13 of 14 items passed, 679 s
+           fail pending/*: nothing fails under the pending row cwp:electrical: remove the row
+   PASS  slack        36 of 36 items passed, 685 s
+   FAIL  clocks       14 of 16 items passed, 1237 s
+           fail slew/func/TT: 88.532 ps (at most 60), u_ring.g_ring[0].u_bank.g_buffer[1].data_q[56]$_DFF_P_/CLK; 20 of 20811 pins over
+           fail slew/shift/TT: 88.532 ps (at most 60), u_ring.g_ring[0].u_bank.g_buffer[1].data_q[56]$_DFF_P_/CLK; 20 of 20811 pins over
+   FAIL  routing      6 of 7 items passed, 1501 s
+           fail pending/*: nothing fails under the pending row cwp:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 1621 s
+           fail pending/*: nothing fails under the pending row cwp:drc: remove the row
+   figures: ... setup_slack_ns=0.033041 hold_slack_ns=0.006974 ...
+   SIGNOFF FAIL cwp (not signed off): 23 passed; failed: routing, drc, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Routing, drc, lvs and electrical failed only on their pending rows, which
+said they miss; nothing under them fails any more, and the rows are
+removed. Every other group passed, rtl and equivalence among them. The
+new miss is clock slew at TT (the clocks group): 20 clock pins at up to
+88.5 ps against 60 ps, in both modes; SS and FF pass. It is listed in
+signoff/pending. The drc group judged the 113 of 561 windows that the deck
+ran on.
+
+Own checks on the final database::
+
+   SCAN PASS                      (16 chains, flushed end to end)
+   own-xcheck PASS
+   own-floorplan PASS
+   own-placed PASS                (Vt mix: 114475 cells, SLVT 5134, 4.5%)
+   own-mark-slack PASS            (worst slack 378.6 of 1111.0 ps, 34.1%)
+   clock_tree: core_clk skew 95.6 ps (budget 100), insertion delay 549.3 ps (budget 390)
+   own-clock-tree FAIL
+   OWN CHECKS FAIL
+
+Revision B
+==========
+
+signoff-b started after the own checks: revision B's bench passed, and the
+layout ECO on run 14's final database added 72 cells (82 gates on spares,
+72 of the budget of 400) with 16 chains of 1,300 to 1,301 flops. Its
+detailed routing of the touched nets had run 1:15 h at about 40 GB, half
+done, when the run was stopped at the session's end; revision B has no
+routed layout and no sign-off from run 14. Why the router of a 72-cell change
+takes that long was not found; one cause to test is that the ECO takes out
+every fill cell ahead of it (218,789), not only those in the touched area.

@@ -24,6 +24,7 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    11   run 10 repeated, probes   global route  +0.94     0         +18.18     0         n/a    123,260  n/a         61220ab
    12   hold margin 15 ps         detail route  +0.38     0         +14.29     0         2,262  113,441  n/a         61220ab
    13   fixed RTL, grid, cells    detail route  +23.22    0         +4.66      0         2,887  115,198  n/a         57283f8
+   14   cells out, padded flops   sign-off      +33.04    0         +6.97      0         0      120,779  17,197      57283f8
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -49,10 +50,12 @@ commit 4c36173 to global route, and run 11 repeats it on another machine
 with the same figures. Run 12's slack is the flow's at global route, and
 its DRC count the router's after its third iteration, where it was
 stopped. Run 13's slack is the ECO step's on its extracted layout (routing
-capped after two iterations), and its DRC count the router's. Cells count
+capped after two iterations), and its DRC count the router's. Run 14 is one
+``make signoff`` from an empty build folder on commit 6895272; its slack is
+sign-off's, its DRC count the router's (zero; sign-off's drc passed), and
+its cells those at global route. Cells count
 taps and exclude fill. The commit column names the RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
 (``make signoff SIGNOFF_ARGS=--record``) writes the figures of a full
-sign-off run to it. The current file is run 09's (its second sign-off run,
-with run 09's rows in signoff/pending).
+sign-off run to it. The current file is run 14's.
