@@ -102,7 +102,7 @@ REVB_WORK     ?= build/cwp_b
 REVB_BASE     ?= $(CWP_WORK)/results/asap7/cwp/base
 REVB_RESULTS   = $(REVB_WORK)/results/asap7/cwp/base
 REVB_LOGS      = $(REVB_WORK)/logs/asap7/cwp/base
-REVB_THREADS  ?= 2
+REVB_THREADS  ?= $(CWP_THREADS)
 REVB_BUDGET   ?= 400
 # none, global or full: how far ramp_eco.tcl routes the touched nets
 REVB_ROUTE    ?= full
@@ -125,7 +125,8 @@ revb-layout: $(REVB_RESULTS)/6_final.odb
 revb-gds: $(REVB_RESULTS)/6_final.gds
 
 # Revision A's database is never rebuilt from here: it is frozen
-$(REVB_RESULTS)/5_2_ramp.odb: $(REVB_ECO)/ramp_cones.v eco/ramp_eco.tcl flow/scripts/scan_trace.tcl flow/scripts/padding.tcl
+$(REVB_RESULTS)/5_2_ramp.odb: $(REVB_ECO)/ramp_cones.v eco/ramp_eco.tcl flow/scripts/scan_trace.tcl flow/scripts/padding.tcl \
+                             flow/scripts/route_touched.tcl flow/scripts/route_touched_run.tcl flow/scripts/def_patches.py
 	@for file in $(REVB_BASE)/6_final.odb $(REVB_BASE)/6_final.sdc; do \
 	  [ -f $$file ] || { echo "revb: no $$file of revision A" >&2; exit 1; }; \
 	done
@@ -148,11 +149,12 @@ revb-eco-bad: $(REVB_ECO)/ramp_cones.v
 # Extraction and repair as in the flow's route stage. The repair's own
 # count of changed cells joins the ECO's, and the sum must stay within the
 # budget.
-$(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_2_ramp.odb flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/padding.tcl
+$(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_2_ramp.odb flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/padding.tcl \
+                             flow/scripts/route_touched.tcl flow/scripts/route_touched_run.tcl flow/scripts/def_patches.py
 	rm -f $(REVB_RESULTS)/5_2_route.odb
 	$(REVB_ORFS) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
 	  CWP_ECO_IN=$< CWP_ECO_SPEF=$(REVB_RESULTS)/5_2_eco.spef
-	$(REVB_ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	$(REVB_ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco CWP_ECO_ROUTE_TOUCHED=1 \
 	  CWP_ECO_IN=$< CWP_ECO_SPEF=$(REVB_RESULTS)/5_2_eco.spef CWP_ECO_OUT=$(REVB_RESULTS)/5_2_route.odb
 	@test -f $(REVB_RESULTS)/5_2_route.odb || { echo "revb: eco_route.tcl wrote no database" >&2; exit 1; }
 	@ramp=$$(awk '$$1 == "cells_touched" {print $$2}' $(REVB_RESULTS)/5_2_ramp_cells.txt); \

@@ -629,11 +629,15 @@ foreach net [dict values $dirty] {
 if {$routing ne "none"} {
     global_route -end_incremental
 }
-if {$routing eq "full"} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_ramp_eco_drc.rpt -verbose 1
-}
-
-orfs_write_db $::env(CWP_ECO_OUT)
 if {[info exists ::env(CWP_ECO_VERILOG)]} {
     write_verilog $::env(CWP_ECO_VERILOG)
+}
+# Sign-off's routing and drc groups judge what the router leaves
+if {$routing eq "full"} {
+    source $::env(CWP_FLOW_DIR)/scripts/route_touched.tcl
+    set markers [cwp::route_touched_apart [dict values $dirty] $::env(REPORTS_DIR)/5_2_ramp_eco_drc.rpt \
+                     $::env(RESULTS_DIR)/5_2_ramp_route $::env(CWP_ECO_OUT)]
+    puts "ramp_eco: $markers router violations left on the touched nets"
+} else {
+    orfs_write_db $::env(CWP_ECO_OUT)
 }

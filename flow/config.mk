@@ -118,6 +118,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # links that meet hold by 15 to 20 ps took a delay cell each (run 11).
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
+# Clock pins farther than this from their driver (Manhattan) get a tree
+# buffer moved to them or one of their own (cts_post.tcl). Run 14's 20
+# clock pins over the specification's 60 ps of slew at TT were 70 to
+# 132 um from their drivers, and none within 60 um missed.
+export CWP_CLOCK_REACH_UM     = 50
 # Budgets of the own clock-tree check at SS, from the specification's
 # Clock tree section: clock, skew and insertion delay (ps)
 export CWP_CLOCK_BUDGETS_PS   = core_clk 100  390 \
@@ -146,6 +151,14 @@ CWP_DRT_ARGS += -droute_end_iter $(CWP_DRT_END_ITER)
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 endif
 export DETAILED_ROUTE_ARGS = $(CWP_DRT_ARGS)
+# The ECO steps on a routed database (eco_route.tcl, ramp_eco.tcl) route
+# only the touched nets, with every other net held (route_touched.tcl), in
+# up to CWP_ECO_DRT_ITERATIONS router iterations. Held nets with a shape on
+# M1 to M3 within 0.5 um of a cell that a touched net reaches are routed
+# too: on run 14's final database the 237 nets of revision B's ECO alone
+# fell from 345 to 3 markers in five iterations, the 3 being M2 shorts
+# against held wires over new cells.
+export CWP_ECO_DRT_ITERATIONS = 10
 
 # ---------------------------------------------------------------
 # Finishing

@@ -88,6 +88,116 @@ foreach entry $::cwp_sram_clocks {
 }
 
 # ---------------------------------------------------------------
+# Clock pins out of a buffer's reach
+# ---------------------------------------------------------------
+# The tree builder hangs a group of outlying sinks on the nearest leaf of
+# its H-tree, however far that is. In run 14, seven flops of each of three
+# ring buffers sat 60 to 97 um (Manhattan) from their leaf buffer, and one
+# clock gate of cfg_clk 132 um from its driver: those 20 clock pins had 60
+# to 89 ps of slew at TT, against the specification's 60 ps, while every
+# pin within 60 um met it. A clock net whose clock pins lie farther than
+# CWP_CLOCK_REACH_UM from its driver is mended here, before hold repair
+# and legalisation:
+#   - a tree buffer that drives only clock pins, all out of reach, moves
+#     to their centre, with the tree's dummy loads on its net, if that
+#     brings them all within reach;
+#   - otherwise the pins out of reach get a buffer of the tree's own type
+#     at their centre, fed from the same net.
+proc clock_pin {iterm} {
+    if {![$iterm isInputSignal]} {
+        return 0
+    }
+    regexp {^(SDFH|DFFH|ICG|fakeram)} [[[$iterm getInst] getMaster] getName]
+}
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+proc farthest {pins x y} {
+    set most 0
+    foreach iterm $pins {
+        lassign [iterm_xy $iterm] px py
+        set most [expr {max($most, abs($px - $x) + abs($py - $y))}]
+    }
+    return $most
+}
+proc centre {pins} {
+    set sx 0
+    set sy 0
+    foreach iterm $pins {
+        lassign [iterm_xy $iterm] px py
+        incr sx $px
+        incr sy $py
+    }
+    list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]
+}
+
+set reach [expr {int($::env(CWP_CLOCK_REACH_UM) * $dbu)}]
+set reach_index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set pins {}
+    set dummies {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[clock_pin $iterm]} {
+            lappend pins $iterm
+        } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+            lappend dummies [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            incr others
+        }
+    }
+    if {$driver eq "" || [llength $pins] == 0} continue
+    lassign [iterm_xy $driver] dx dy
+    set far {}
+    foreach iterm $pins {
+        lassign [iterm_xy $iterm] px py
+        if {abs($px - $dx) + abs($py - $dy) > $reach} {
+            lappend far $iterm
+        }
+    }
+    if {[llength $far] == 0} continue
+    set driver_inst [$driver getInst]
+    set before [expr {[farthest $pins $dx $dy] / double($dbu)}]
+
+    lassign [centre $far] cx cy
+    if {[llength $far] == [llength $pins] && $others == 0 && [regexp {^(clkbuf|delaybuf)} [$driver_inst getName]]
+        && [farthest $pins $cx $cy] <= $reach} {
+        set width [[$driver_inst getMaster] getWidth]
+        set height [[$driver_inst getMaster] getHeight]
+        $driver_inst setLocation [expr {$cx - $width / 2}] [expr {$cy - $height / 2}]
+        foreach dummy $dummies {
+            $dummy setLocation [expr {$cx - $width / 2}] [expr {$cy - $height / 2}]
+        }
+        puts [format "cts_post: %s moved to its %d clock pins (farthest %.1f um before, %.1f um after)" \
+                  [$driver_inst getName] [llength $pins] $before [expr {[farthest $pins $cx $cy] / double($dbu)}]]
+        continue
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_reach_$reach_index"]
+    set reach_net [odb::dbNet_create $block "clknet_reach_$reach_index"]
+    $reach_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $reach_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $reach_net
+    }
+    $buffer setLocation [expr {$cx - [$buffer_master getWidth] / 2}] [expr {$cy - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts_post: %s drives %d of the %d clock pins of %s (farthest %.1f um from %s)" \
+              [$buffer getName] [llength $far] [llength $pins] [$net getName] $before [$driver_inst getName]]
+    incr reach_index
+}
+
+# ---------------------------------------------------------------
 # Scan chains by clock net, ahead of hold repair
 # ---------------------------------------------------------------
 source $::env(CWP_FLOW_DIR)/scripts/scan_reorder.tcl

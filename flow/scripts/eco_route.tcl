@@ -3,8 +3,9 @@
 # ---------------------------------------------------------------
 # Detailed routing changes the wires that global routing estimated, so the
 # last violations are repaired here against extracted parasitics. Nets
-# whose cells were added, resized or moved lose their wires and are routed
-# again; every other wire stays as it is. The parasitics come from
+# whose cells were added, resized or moved, or whose pins changed, lose
+# their wires and are routed again (route_touched.tcl); every other wire
+# stays as it is. The parasitics come from
 # eco_extract.tcl's SPEF: an extraction in this session would drop the
 # router's patch wires from the database that it writes.
 
@@ -36,6 +37,19 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Each net's pins, so that a net whose connections the repair changes
+# (a buffer taken out merges two nets) is routed again too
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    lsort $pins
+}
+
 # ---------------------------------------------------------------
 # Repair, only where the extracted timing misses
 # ---------------------------------------------------------------
@@ -63,6 +77,12 @@ if {[info exists ::env(CWP_DRT_END_ITER)] && $::env(CWP_DRT_END_ITER) ne ""} {
 # The margins are small here: the flow's hold margin stands for the change
 # that extraction brings, which has now happened, and at 15 ps it would give
 # a delay cell to thousands of scan links that meet hold.
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
 global_route -start_incremental
 if {$slew_before > 0} {
     repair_design -slew_margin 5
@@ -103,6 +123,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set dirty $name $net
+    }
+}
 set removed_cells 0
 dict for {name entry} $cells_before {
     if {[$block findInst $name] eq "NULL"} {
@@ -117,6 +144,18 @@ foreach net [dict values $dirty] {
 puts "eco_route: $changed_cells cells added, resized or moved, $removed_cells removed, [dict size $dirty] nets to route again"
 
 global_route -end_incremental
+# Revision B's ECO (CWP_ECO_ROUTE_TOUCHED = 1) routes only the touched
+# nets, in a session of its own that writes the database
+# (route_touched.tcl); the slack after its repair is read by the finishing
+# stage's reports and by sign-off. Revision A's flow routes the block again
+# in full, as it has since run 07.
+if {[dict size $dirty] > 0 && [info exists ::env(CWP_ECO_ROUTE_TOUCHED)] && $::env(CWP_ECO_ROUTE_TOUCHED)} {
+    source $::env(CWP_FLOW_DIR)/scripts/route_touched.tcl
+    set markers [cwp::route_touched_apart [dict values $dirty] $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
+                     $::env(RESULTS_DIR)/5_2_eco_route $::env(CWP_ECO_OUT)]
+    puts "eco_route: $markers router violations left on the touched nets"
+    exit
+}
 if {[dict size $dirty] > 0 || $removed_cells > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
 }
