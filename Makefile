@@ -42,7 +42,16 @@ tied:
 	done | tee $(BUILD)/tied/tied.log
 	test $$(grep -c '^TIED PASS' $(BUILD)/tied/tied.log) -eq 3
 
-test: lint xcheck xcheck-selftest tied
+# route_touched.tcl reads the router's patch rectangles from a DEF: the
+# parser must place each one, and stop on a RECT that follows no point.
+def-patches:
+	@mkdir -p $(BUILD)/def_patches
+	python3 flow/scripts/def_patches.py tests/cases/def_patches_good.def $(BUILD)/def_patches/good.txt
+	diff tests/cases/def_patches_expected.txt $(BUILD)/def_patches/good.txt
+	flow/scripts/expect_failure.sh "cannot place the RECT" \
+	  python3 flow/scripts/def_patches.py tests/cases/def_patches_bad.def $(BUILD)/def_patches/bad.txt
+
+test: lint xcheck xcheck-selftest tied def-patches
 
 # ---------------------------------------------------------------
 # Sign-off

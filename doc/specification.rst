@@ -610,7 +610,22 @@ leaf net follow each other in serpentine order, and the leaf nets follow in
 serpentine order of their centres. The first and last flop of each chain, and
 chain 15's cfg_clk part ahead of the lockup latch, keep their places.
 
-14.5 Check
+14.5 Clock-pin slew
+-------------------
+
+Every clock pin of a register, clock gate or SRAM sees at most 60 ps of slew
+at TT, the sign-off limit for this kit. The tree builder hangs a group of
+outlying sinks on the nearest leaf of its tree however far that is, and in
+run 14 the 20 pins over the limit (60 to 89 ps) were 70 to 132 um from the
+buffer that drove them, while no pin within 60 um of its driver missed. So no
+clock pin lies more than 50 um (Manhattan) from its driver: once the tree is
+built, a tree buffer whose loads are all clock pins out of that reach moves
+to their centre, and otherwise the pins out of reach get a BUFx12_ASAP7_75t_L
+of their own at their centre, fed from the same net. Pins so given a buffer
+of their own arrive about one buffer's delay later than their neighbours,
+and the check (section 14.6) counts them with the rest.
+
+14.6 Check
 ----------
 
 The project's own clock-tree check measures both clocks on the database after

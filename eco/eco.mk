@@ -104,8 +104,10 @@ REVB_RESULTS   = $(REVB_WORK)/results/asap7/cwp/base
 REVB_LOGS      = $(REVB_WORK)/logs/asap7/cwp/base
 REVB_THREADS  ?= $(CWP_THREADS)
 REVB_BUDGET   ?= 400
-# none, global or full: how far ramp_eco.tcl routes the touched nets
-REVB_ROUTE    ?= full
+# How far ramp_eco.tcl routes the touched nets: none, global, full (the
+# router on the whole block) or touched (route_touched.tcl: the touched
+# nets only, every other net held; not yet seen to finish, see there)
+REVB_ROUTE    ?= touched
 
 REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
             WORK_HOME=$(REVB_WORK) NUM_CORES=$(REVB_THREADS) CWP_DESIGN_JSON=$(REVB_JSON) \
@@ -154,7 +156,8 @@ $(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_2_ramp.odb flow/scripts/eco_extra
 	rm -f $(REVB_RESULTS)/5_2_route.odb
 	$(REVB_ORFS) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
 	  CWP_ECO_IN=$< CWP_ECO_SPEF=$(REVB_RESULTS)/5_2_eco.spef
-	$(REVB_ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco CWP_ECO_ROUTE_TOUCHED=1 \
+	$(REVB_ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	  CWP_ECO_ROUTE_TOUCHED=$(if $(filter touched,$(REVB_ROUTE)),1,0) \
 	  CWP_ECO_IN=$< CWP_ECO_SPEF=$(REVB_RESULTS)/5_2_eco.spef CWP_ECO_OUT=$(REVB_RESULTS)/5_2_route.odb
 	@test -f $(REVB_RESULTS)/5_2_route.odb || { echo "revb: eco_route.tcl wrote no database" >&2; exit 1; }
 	@ramp=$$(awk '$$1 == "cells_touched" {print $$2}' $(REVB_RESULTS)/5_2_ramp_cells.txt); \

@@ -435,6 +435,7 @@ set wrapper_nets [dict create]
 set from_spares 0
 set new_gates 0
 set new_cells $split_cells
+set used_spares {}
 foreach {match master_name cell_name pins} [regexp -all -inline {\n\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+(\S+)\s*\(([^;]*)\);} $netlist] {
     set spares [expr {[dict exists $spare_gates $master_name] ? [dict get $spare_gates $master_name] : {}}]
     if {[llength $spares] > 0} {
@@ -443,6 +444,7 @@ foreach {match master_name cell_name pins} [regexp -all -inline {\n\s*([A-Za-z0-
             expr {[distance $a $centre_x $centre_y] - [distance $b $centre_x $centre_y]}
         }}} $spares]
         set inst [lindex $spares 0]
+        lappend used_spares $inst
         dict set spare_gates $master_name [lrange $spares 1 end]
         $inst setDoNotTouch 0
         incr from_spares
@@ -632,11 +634,19 @@ if {$routing ne "none"} {
 if {[info exists ::env(CWP_ECO_VERILOG)]} {
     write_verilog $::env(CWP_ECO_VERILOG)
 }
-# Sign-off's routing and drc groups judge what the router leaves
+# Sign-off's routing and drc groups judge what the router leaves. "full"
+# is the router on the whole block, which keeps the other nets' wires but
+# passes over every region (run 14: half of its first iteration in 1 h
+# 15 min on two threads). "touched" is route_touched.tcl, which crashes on
+# this OpenROAD (see there) and is kept for the next attempt.
 if {$routing eq "full"} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_ramp_eco_drc.rpt -verbose 1
+    orfs_write_db $::env(CWP_ECO_OUT)
+} elseif {$routing eq "touched"} {
     source $::env(CWP_FLOW_DIR)/scripts/route_touched.tcl
     set markers [cwp::route_touched_apart [dict values $dirty] $::env(REPORTS_DIR)/5_2_ramp_eco_drc.rpt \
-                     $::env(RESULTS_DIR)/5_2_ramp_route $::env(CWP_ECO_OUT)]
+                     $::env(RESULTS_DIR)/5_2_ramp_route $::env(CWP_ECO_OUT) \
+                     [concat $new_cells $new_flops $used_spares]]
     puts "ramp_eco: $markers router violations left on the touched nets"
 } else {
     orfs_write_db $::env(CWP_ECO_OUT)

@@ -1,21 +1,30 @@
 # ---------------------------------------------------------------
 # route_touched.tcl  Detailed routing of the touched nets only
 # ---------------------------------------------------------------
-# On a routed database, detailed_route takes every net with a global route
-# as its own: after an ECO it routed the whole block again (run 14's
-# revision B: 50% of the first iteration in 1 h 15 min, about 40 GB).
+# On a routed database, detailed_route passes over every region of the
+# block, however few nets an ECO touched (run 14's revision B: half of its
+# first iteration in 1 h 15 min on two threads, about 40 GB).
 # cwp::route_touched holds every other routed signal net as special wiring
 # while the router runs, so that the router sees its wires as fixed shapes
-# and routes only the touched nets (and the held nets with wires over the
-# cells that those reach), then gives the held nets their regular wiring
-# back. Nothing of a held net's dbWire is changed.
+# and routes only the touched nets (and the held nets with wires on M1 and
+# M2 over the cells that the ECO placed or connected), then gives the held
+# nets their regular wiring back.
 #
 # A held net's shapes: segments and vias from its wire's paths, and the
 # router's patch rectangles, which the path iterator does not return, from
 # a DEF of the same database (def_patches.py).
 #
-# Needs: the touched nets' old wires destroyed. The nets to route are
-# routed globally here, with the held wiring as blockage.
+# Status (run 15, tried on run 14's final database with revision B's ECO):
+# NOT YET SEEN TO FINISH. The router itself converges (237 touched nets
+# alone: 345 to 3 markers, M2 shorts against held wires over new cells;
+# with 1,275 held nets released over the new cells: 2,169 to 0 in six
+# iterations, 19 GB). But its write-back then stopped twice with signal 11
+# in dbITerm::setAccessPoint (it writes access points first) and once with
+# DRT-0300, and the write-back destroys the wire of every net whose wiring
+# is not FIXED, special nets' included. Held wires are therefore now
+# detached from their nets while the router runs and attached after; the
+# access-point crash is not understood, and that version has not yet run
+# to the end.
 
 namespace eval cwp {}
 
@@ -25,7 +34,7 @@ namespace eval cwp {}
 # editing session writes its database and the list of touched nets, and a
 # session of its own (route_touched_run.tcl) loads them, routes and writes
 # the result to db_out. The editing session must not write db_out itself.
-proc cwp::route_touched_apart {nets drc_report work_dir db_out} {
+proc cwp::route_touched_apart {nets drc_report work_dir db_out {window_cells {}}} {
     file mkdir $work_dir
     set pre $work_dir/route_touched_pre.odb
     set list $work_dir/route_touched_nets.txt
@@ -34,6 +43,13 @@ proc cwp::route_touched_apart {nets drc_report work_dir db_out} {
         puts $fh [$net getName]
     }
     close $fh
+    set cell_list $work_dir/route_touched_cells.txt
+    set fh [open $cell_list w]
+    foreach inst $window_cells {
+        puts $fh [$inst getName]
+    }
+    close $fh
+    set ::env(CWP_TOUCHED_CELLS)  $cell_list
     write_db $pre
     set ::env(CWP_TOUCHED_IN)     $pre
     set ::env(CWP_TOUCHED_NETS)   $list
@@ -54,7 +70,7 @@ proc cwp::route_touched_apart {nets drc_report work_dir db_out} {
     return $markers
 }
 
-proc cwp::route_touched {nets drc_report work_dir} {
+proc cwp::route_touched {nets drc_report work_dir {window_cells {}}} {
     set block [ord::get_db_block]
     set touched [dict create]
     foreach net $nets {
@@ -77,26 +93,33 @@ proc cwp::route_touched {nets drc_report work_dir} {
     }
     close $fh
 
-    # Windows around the cells that the touched nets reach: a held net with
-    # a shape in one would block the new pin access (run 14's revision B:
-    # three M2 shorts between new cells' nets and held wires over them).
+    # Windows around the cells that the ECO placed or connected anew
+    # (window_cells; by default every cell that a touched net reaches): a
+    # held net with a shape in one would block the new pin access (run 14's
+    # revision B: three M2 shorts between new cells' nets and held wires
+    # over them).
     # Such nets are released, routed with the touched ones. Windows are
     # kept in buckets of 2 um.
     set dbu [$block getDbUnitsPerMicron]
     set bucket [expr {2 * $dbu}]
     set margin [expr {$dbu / 2}]
     set windows [dict create]
-    foreach net [dict values $touched] {
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            set x1 [expr {[$box xMin] - $margin}]
-            set y1 [expr {[$box yMin] - $margin}]
-            set x2 [expr {[$box xMax] + $margin}]
-            set y2 [expr {[$box yMax] + $margin}]
-            for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
-                for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
-                    dict lappend windows $bx,$by [list $x1 $y1 $x2 $y2]
-                }
+    if {[llength $window_cells] == 0} {
+        foreach net [dict values $touched] {
+            foreach iterm [$net getITerms] {
+                lappend window_cells [$iterm getInst]
+            }
+        }
+    }
+    foreach inst [lsort -unique $window_cells] {
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] - $margin}]
+        set y1 [expr {[$box yMin] - $margin}]
+        set x2 [expr {[$box xMax] + $margin}]
+        set y2 [expr {[$box yMax] + $margin}]
+        for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+            for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+                dict lappend windows $bx,$by [list $x1 $y1 $x2 $y2]
             }
         }
     }
@@ -107,6 +130,7 @@ proc cwp::route_touched {nets drc_report work_dir} {
     set path [odb::dbWirePath]
     set ps   [odb::dbWirePathShape]
     set held [dict create]
+    set detached [dict create]
     set held_boxes 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -130,11 +154,11 @@ proc cwp::route_touched {nets drc_report work_dir} {
                         set via [$shape getVia]
                     }
                     lappend boxes [list via $via {*}[$shape getViaXY]]
-                    set low 1
+                    set low [expr {[[$via getBottomLayer] getRoutingLevel] <= 1}]
                 } else {
                     set layer [$shape getTechLayer]
                     lappend boxes [list wire $layer $x1 $y1 $x2 $y2]
-                    set low [expr {[$layer getRoutingLevel] <= 3}]
+                    set low [expr {[$layer getRoutingLevel] <= 2}]
                 }
                 if {$low && !$in_window} {
                     for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket && !$in_window} {incr bx} {
@@ -158,6 +182,11 @@ proc cwp::route_touched {nets drc_report work_dir} {
             incr released
             continue
         }
+        # The router's write-back destroys the wire of every net whose
+        # wiring is not FIXED, special nets' too: the held wire is detached
+        # from its net while the router runs, and attached again after.
+        $wire detach
+        dict set detached $name $wire
         set swire [odb::dbSWire_create $net ROUTED]
         foreach box $boxes {
             if {[lindex $box 0] eq "via"} {
@@ -223,9 +252,10 @@ proc cwp::route_touched {nets drc_report work_dir} {
             odb::dbSWire_destroy $swire
         }
         $net clearSpecial
-        if {[$net getWire] eq "NULL"} {
-            error "route_touched: held net [$net getName] lost its wire"
+        if {[$net getWire] ne "NULL"} {
+            error "route_touched: held net [$net getName] got a wire from the router"
         }
+        [dict get $detached [$net getName]] attach $net
     }
     set unrouted {}
     foreach net [dict values $touched] {

@@ -17,7 +17,17 @@ while {[gets $fh name] >= 0} {
     lappend nets $net
 }
 close $fh
-set markers [cwp::route_touched $nets $::env(CWP_TOUCHED_DRC) $::env(CWP_TOUCHED_WORK)]
+set cells {}
+set fh [open $::env(CWP_TOUCHED_CELLS)]
+while {[gets $fh name] >= 0} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "route_touched_run: no cell $name"
+    }
+    lappend cells $inst
+}
+close $fh
+set markers [cwp::route_touched $nets $::env(CWP_TOUCHED_DRC) $::env(CWP_TOUCHED_WORK) $cells]
 write_db $::env(CWP_TOUCHED_OUT)
 set fh [open $::env(CWP_TOUCHED_RESULT) w]
 puts $fh $markers
