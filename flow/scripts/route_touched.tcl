@@ -125,6 +125,25 @@ proc cwp::route_touched {nets drc_report work_dir {window_cells {}}} {
     }
     set released 0
 
+    # The database's access points from earlier routing go. The router
+    # loads them, recomputes those of a cell class that a new cell or a
+    # released net brings, and in writing back clears that class's old ones
+    # while the cells on held nets still point at them (run 15's tries:
+    # signal 11 in dbITerm::setAccessPoint, or DRT-0300 where the pointer
+    # was empty). With none loaded, it computes them all afresh.
+    set classes [dict create]
+    set most_index 0
+    foreach inst [$block getInsts] {
+        dict set classes [[$inst getMaster] getName] [$inst getMaster]
+        set most_index [expr {max($most_index, [$inst getPinAccessIdx])}]
+    }
+    foreach master [dict values $classes] {
+        for {set index 0} {$index <= $most_index} {incr index} {
+            $master clearPinAccess $index
+        }
+    }
+    puts "route_touched: access points of [dict size $classes] cell masters cleared (indices 0 to $most_index)"
+
     set tech [[ord::get_db] getTech]
     set itr  [odb::dbWirePathItr]
     set path [odb::dbWirePath]
