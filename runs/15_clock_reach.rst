@@ -44,3 +44,90 @@ reported::
 and the tree check on that database (placement parasitics, SS) read core_clk
 skew 89.3 ps and insertion delay 594.3 ps, as on run 14's tree, and cfg_clk
 skew 32.8 ps (budget 100).
+
+Stage times and the stages' figures
+===================================
+
+Synthesis to global route read the same files as run 14 up to the clock
+tree and give the same figures up to detailed placement (setup -61.58 ps,
+109,552 instances, utilization 0.556). After the clock tree
+(``4_1_cts.log``), with the 13 nets above mended::
+
+   scan_reorder: 20811 chain elements; links between clock nets 15668 before, 3919 after
+   [INFO RSZ-0032] Inserted 795 hold buffers.        (run 14: 811)
+
+Global route (``5_1_grt.json``), no overflow (M2 52.5%, M3 51.3%)::
+
+   globalroute__timing__setup__ws 0.571543          (run 14: 1.72)
+   globalroute__timing__hold__ws 15.0135            (run 14: 14.69)
+   globalroute__design__instance__count__hold_buffer 97
+   globalroute__design__instance__count 120740      (run 14: 120,779)
+
+Detailed routing converged without a cap in 1:48:18 (``5_2_route.log``),
+as in run 14::
+
+   [INFO DRT-0199]   Number of violations = 30959.
+   [INFO DRT-0199]   Number of violations = 2538.
+   [INFO DRT-0199]   Number of violations = 1041.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 20:06:12, elapsed time = 01:48:18, memory = 40812.29 (MB), peak = 45630.52 (MB)
+
+ECO step
+========
+
+Extraction found a hold miss of 0.6 ps, which run 14 did not have, so the
+ECO step repaired for the first time on a routed database::
+
+   eco_route before: setup 31.58 ps, hold -0.60 ps, setup TNS 0.0 ps, slew violations 0
+   eco_route: 2 cells added, resized or moved, 0 removed, 4 nets to route again
+
+Revision A's ECO step routes again with the router on the whole block,
+which passes over every region for four nets: 20% of its first iteration
+took 6 min 47 s at 37 GB. That is the cost that route_touched.tcl is meant
+to remove for revision B (below).
+
+Revision B's routing of the touched nets (tries beside run 15)
+===============================================================
+
+Run 14's revision B was stopped while the router, on the whole block, had
+done half of its first iteration in 1 h 15 min on two threads at about
+40 GB. Its log showed track assignment over every net (``Done with 545122
+vertical wires``): with every net carrying a guide, the router passes over
+every region. route_touched.tcl holds every other routed net as special
+wiring while the router runs (its segments, vias and, from a DEF, the
+router's patch rectangles), so that only the touched nets are routed.
+Each try below ran ``make revb-eco REVB_ROUTE=touched`` on run 14's final
+database (72 cells added, 82 gates on spares), on eight threads unless
+stated, while run 15 ran:
+
+.. table:: Tries of route_touched.tcl
+
+   ===  ==========================================  ==========================================================
+   Try  Held nets released                          Result
+   ===  ==========================================  ==========================================================
+   1    none (237 nets routed)                      345, 35, 15, 7, 7, 3 markers, then 3 to the end: M2
+                                                    shorts between new cells' nets and held wires over them;
+                                                    stopped after 21 iterations
+   2    none; the held nets that the markers name   after 10 iterations (3 markers) the router stopped with
+        are released for a second round             DRT-0300 ("Preferred access point is not found"); the
+                                                    released nets then had no guides (DRT-0218)
+   3    nets with an M1 to M3 shape within 0.5 um   2,169, 268, 133, 1, 1, 0 markers (1,512 nets, 19 GB,
+        of a new, spare or split cell (1,275)       18 min), then signal 11 in dbITerm::setAccessPoint
+   4    as 3, M1 and M2 only (1,047), held wires    2,943 markers after the first iteration; stopped by the
+        detached while the router runs              memory guard when run 15's router needed the memory
+   5    as 4, with the access points cleared        stopped by the memory guard while run 15's ECO step
+                                                    routed (below)
+   ===  ==========================================  ==========================================================
+
+Reading the router's write-back (io::Writer::updateDb in OpenROAD's
+``src/drt/src/io/io.cpp``) gave two causes. It writes the access points
+first, and clears a cell class's old ones when it has recomputed that
+class, while the cells on held nets keep pointing at the old ones: a freed
+pointer gives signal 11, an empty one DRT-0300. And it then destroys the
+wire of every net whose wiring is not FIXED, special nets' included, so
+the held nets would lose their wiring even without the crash. Try 4
+detaches each held wire from its net while the router runs and attaches it
+again after; try 5 also clears every access point of the database first,
+so that the router computes them all afresh. Neither has yet run to the
+end; revision B has no routed layout from this session.
