@@ -131,3 +131,76 @@ detaches each held wire from its net while the router runs and attaches it
 again after; try 5 also clears every access point of the database first,
 so that the router computes them all afresh. Neither has yet run to the
 end; revision B has no routed layout from this session.
+
+At 20:19 that route had 3,293 markers at 80% of its first iteration, on
+its way to another full route of about 1 h 50 min: the router on the whole
+block rips up and routes every net again, not only the four. ``make
+signoff`` was stopped there, at 3 h 15 min, since the session could not
+hold another full route, the finishing stages and sign-off. The rest of
+revision A was then run by hand on the routed database from before the
+ECO step (``5_2_route_pre_eco.odb``, identical to the router's output):
+the flow's own ``do-5_3_fillcell do-5_route do-5_route.sdc``,
+``do-finish`` and ``do-gds`` of the same configuration, then ``signoff run
+signoff/cwp.toml`` (without ``--record``, so runs/signoff.csv stays run
+14's) and ``make own-checks``. This database carries the 0.6 ps hold miss
+that the ECO step had found. The routed picture in doc/cwp_routed.png is
+this database's (flow/scripts/layout_image.py).
+
+Own checks on the final database
+================================
+
+::
+
+   SCAN PASS                      (16 chains of 1,300 to 1,301 flops, flushed)
+   own-xcheck PASS
+   own-floorplan PASS
+   own-placed PASS                (Vt mix: 114436 cells, SLVT 5134, 4.5%)
+   own-mark-slack PASS            (worst slack 380.3 of 1111.0 ps, 34.2%)
+   clock_tree: core_clk skew 92.1 ps (budget 100), insertion delay 548.2 ps (budget 390)
+   clock_tree: cfg_clk skew 24.1 ps (budget 100), insertion delay 287.6 ps (budget 2500)
+   own-clock-tree FAIL
+
+   core_clk  register   20726     456.1     500.9     548.2      92.1        80.9
+   core_clk  gated      10365     456.1     500.1     548.2      92.1        80.9
+   core_clk  free       10361     482.1     501.6     530.7      48.6        43.1
+   core_clk  sram          20     496.5     511.9     527.6      31.1        26.5
+
+The moved and added clock buffers left core_clk's skew within its budget
+(92.1 ps; run 14: 95.6). Insertion delay misses as in run 14, for the
+cause read there (the gates' tree, the delay buffers ahead of the register
+tree and its nine levels).
+
+Sign-off of revision A (run by hand, see above)
+================================================
+
+``signoff run signoff/cwp.toml --out build/signoff/cwp -j 8`` on that final
+database and GDS (``build/signoff_cwp.log``)::
+
+   PASS  lvs          7 of 7 items passed, 470 s
+   PASS  electrical   13 of 13 items passed, 618 s
+   PASS  slack        36 of 36 items passed, 622 s
+   FAIL  clocks       16 of 17 items passed, 1276 s
+           fail pending/*: nothing fails under the pending row cwp:clocks: remove the row
+   PASS  gatesim      24 of 24 items passed, 1515 s
+   figures: ... power_mw=124.36 period_ns=1.111 setup_slack_ns=0.031585 hold_slack_ns=0.004489 ...
+   SIGNOFF FAIL cwp (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Clock slew at TT now passes at every clock pin in both modes: the clocks
+group failed only on the pending row that said it would miss, which is
+removed, so signoff/pending is empty. Every other group passed, drc,
+routing, lvs, rtl and equivalence among them. Sign-off's hold slack is
++4.5 ps on this database, which the flow's own extraction had read as
+-0.6 ps. The sign-off has not been run again without the pending row, so
+the block is still not signed off; runs/signoff.csv stays run 14's.
+
+What stays open
+===============
+
+* One ``make signoff`` that gives SIGNOFF PASS: the ECO step of revision
+  A routes the whole block again for any repair (here four nets, for a
+  0.6 ps hold miss that sign-off's extraction does not see), which does
+  not fit a session after the first route. Routing only the touched nets
+  (route_touched.tcl, for revision B too) is the way on; the access-point
+  fix is untried.
+* core_clk insertion delay, 548.2 ps against 390 ps (own check).
+* Revision B's layout, sign-off and views, and release 1.0.

@@ -25,6 +25,7 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    12   hold margin 15 ps         detail route  +0.38     0         +14.29     0         2,262  113,441  n/a         61220ab
    13   fixed RTL, grid, cells    detail route  +23.22    0         +4.66      0         2,887  115,198  n/a         57283f8
    14   cells out, padded flops   sign-off      +33.04    0         +6.97      0         0      120,779  17,197      57283f8
+   15   clock-pin reach           sign-off      +31.59    0         +4.49      0         0      120,740  17,195      57283f8
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -53,7 +54,12 @@ stopped. Run 13's slack is the ECO step's on its extracted layout (routing
 capped after two iterations), and its DRC count the router's. Run 14 is one
 ``make signoff`` from an empty build folder on commit 6895272; its slack is
 sign-off's, its DRC count the router's (zero; sign-off's drc passed), and
-its cells those at global route. Cells count
+its cells those at global route. Run 15 is ``make signoff`` from an empty
+build folder on commit d454f94, stopped in its ECO step's second full
+route; fill, final stage, GDS, sign-off (without ``--record``) and the own
+checks were then run by hand on the routed database from before that step.
+Its slack is sign-off's, its DRC count the router's, and its cells those at
+global route. Cells count
 taps and exclude fill. The commit column names the RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
