@@ -224,12 +224,24 @@ revb-equiv-bad: $(REVB_CUT) eco/ramp_equiv.py
 REVB_OWN_CHECKS = own-scan-sim own-placed own-mark-slack own-clock-tree
 REVB_SIGNOFF_STEPS = revb-test revb-synth revb-gds revb-equiv
 
-.PHONY: signoff-b
+.PHONY: signoff-b signoff-b-build signoff-b-check
 signoff-b:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-b-build || status=1; \
+	$(MAKE) --no-print-directory signoff-b-check || status=1; \
+	exit $$status
+
+# The steps that build revision B; make signoff runs them beside revision
+# A's sign-off, since they need only revision A's final database
+signoff-b-build:
 	status=0; \
 	for step in $(REVB_SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff-b: $$step FAIL"; status=1; }; \
 	done; \
+	exit $$status
+
+signoff-b-check:
+	status=0; \
 	signoff run signoff/cwp_b.toml --out build/signoff/cwp_b -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_cwp_b.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_DIR=build/scan_b SCAN_FINAL_ODB=$(REVB_RESULTS)/6_final.odb \

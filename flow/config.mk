@@ -157,8 +157,13 @@ export DETAILED_ROUTE_ARGS = $(CWP_DRT_ARGS)
 # M1 to M3 within 0.5 um of a cell that a touched net reaches are routed
 # too: on run 14's final database the 237 nets of revision B's ECO alone
 # fell from 345 to 3 markers in five iterations, the 3 being M2 shorts
-# against held wires over new cells.
+# against held wires over new cells. Revision A's ECO step routes its
+# repair the same way (CWP_ECO_ROUTE_TOUCHED): on run 15's routed database
+# the 2 cells of its hold repair left 4 nets, and with the windows 40 were
+# routed, to zero markers in 196 s, where routing the whole block again had
+# 3,293 markers after 23 minutes of its first iteration.
 export CWP_ECO_DRT_ITERATIONS = 10
+export CWP_ECO_ROUTE_TOUCHED = 1
 
 # ---------------------------------------------------------------
 # Finishing

@@ -82,7 +82,8 @@ CWP_GRT_INPUTS       = $(CWP_RESULTS)/4_cts.odb $(CWP_RESULTS)/4_cts.sdc \
                        $(wildcard flow/scripts/groute_pre.tcl) flow/scripts/padding.tcl
 CWP_GRT_SECTIONS     = Corners and cells|Placement|Routing
 CWP_ROUTE_INPUTS     = $(CWP_RESULTS)/5_1_grt.odb $(CWP_RESULTS)/5_1_grt.sdc flow/scripts/eco_route.tcl \
-                       flow/scripts/eco_extract.tcl \
+                       flow/scripts/eco_extract.tcl flow/scripts/route_touched.tcl \
+                       flow/scripts/route_touched_run.tcl flow/scripts/def_patches.py \
                        flow/scripts/route_pre.tcl flow/scripts/padding.tcl
 CWP_ROUTE_SECTIONS   = Corners and cells|Placement|Routing|Detailed routing
 CWP_FINAL_INPUTS     = $(CWP_RESULTS)/5_route.odb $(CWP_RESULTS)/5_route.sdc flow/scripts/final_pre.tcl \
@@ -170,7 +171,7 @@ $(CWP_RESULTS)/5_route.odb: $(CWP_STAMPS)/route.sha
 	$(CWP_ORFS_LATE) NUM_CORES=$(CWP_ROUTE_THREADS) run RUN_SCRIPT=flow/scripts/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco CWP_ECO_IN=$(CWP_RESULTS)/5_2_route_pre_eco.odb \
 	  CWP_ECO_SPEF=$(CWP_RESULTS)/5_2_eco.spef CWP_ECO_OUT=$(CWP_RESULTS)/5_2_route.odb
-	grep -Eq '^eco_route( after:|: slew, setup and hold met|: repair not run)' $(CWP_LOGS)/5_2_eco.log
+	grep -Eq '^eco_route( after:|: slew, setup and hold met|: repair not run|: [0-9]+ router violations left)' $(CWP_LOGS)/5_2_eco.log
 	$(CWP_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(CWP_RESULTS)/6_final.odb: $(CWP_STAMPS)/final.sha
@@ -303,14 +304,21 @@ views-one: $(CWP_VIEWS_ODB) $(CWP_VIEWS_GDS) flow/scripts/views.tcl flow/cwp_vie
 # Sign-off
 # ---------------------------------------------------------------
 # Every group of sign-off in both modes on the final database and GDS,
-# then the project's own checks, then revision B (signoff-b in eco.mk). SIGNOFF_ARGS=--record writes
-# the run's figures to runs/signoff.csv.
+# then the project's own checks, then revision B (eco.mk). Revision B's
+# bench, synthesis, layout ECO and proof (signoff-b-build) run beside
+# revision A's sign-off and own checks, with their log in
+# build/signoff_b_build.log; its sign-off and own checks (signoff-b-check)
+# follow. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: test check-floorplan-bad $(CWP_STAMPS)/place.checked $(CWP_RESULTS)/6_final.gds
 	status=0; \
+	$(MAKE) --no-print-directory signoff-b-build > build/signoff_b_build.log 2>&1 & build_b=$$!; \
 	signoff run signoff/cwp.toml --out build/signoff/cwp -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_cwp.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-b || status=1; \
+	wait $$build_b || { echo "signoff: revision B's build failed (build/signoff_b_build.log)"; status=1; }; \
+	grep -E '^(signoff-b|revb):' build/signoff_b_build.log; \
+	$(MAKE) --no-print-directory signoff-b-check || status=1; \
 	exit $$status

@@ -144,11 +144,11 @@ foreach net [dict values $dirty] {
 puts "eco_route: $changed_cells cells added, resized or moved, $removed_cells removed, [dict size $dirty] nets to route again"
 
 global_route -end_incremental
-# Revision B's ECO (CWP_ECO_ROUTE_TOUCHED = 1) routes only the touched
-# nets, in a session of its own that writes the database
-# (route_touched.tcl); the slack after its repair is read by the finishing
-# stage's reports and by sign-off. Revision A's flow routes the block again
-# in full, as it has since run 07.
+# With CWP_ECO_ROUTE_TOUCHED = 1 (config.mk, Detailed routing; both
+# revisions) only the touched nets are routed, in a session of its own that
+# writes the database (route_touched.tcl); the slack after the repair is
+# read by the finishing stage's reports and by sign-off. With 0 the block
+# is routed again in full, as revision A's flow did from run 07 to run 15.
 if {[dict size $dirty] > 0 && [info exists ::env(CWP_ECO_ROUTE_TOUCHED)] && $::env(CWP_ECO_ROUTE_TOUCHED)} {
     source $::env(CWP_FLOW_DIR)/scripts/route_touched.tcl
     set markers [cwp::route_touched_apart [dict values $dirty] $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
