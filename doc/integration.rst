@@ -141,8 +141,9 @@ views include the position of every pin in the same order (section 9).
 
 The groups below are given with the centre of their first and last pin
 along the edge. West and east pins reach 0.120 um into the die from the edge,
-and north and south pins likewise. The positions are those of run 11's
-database and follow from the frozen outline.
+and north and south pins likewise. The positions are those of run 16's
+final database (build/views/a/cwp_pins.tsv), which revision B keeps; they
+follow from the frozen outline, and some lie up to 0.048 um from run 11's.
 
 .. table:: Pin order and positions
 
@@ -173,8 +174,8 @@ database and follow from the frozen outline.
    north  2           ``cfg_rst_n``                     M5     53.868
    north  3           ``csr_req``                       M5     54.108
    north  4           ``csr_write``                     M5     54.396
-   north  5 to 14     ``csr_addr[0]`` to ``[9]``        M5     54.636      57.420
-   north  15 to 46    ``csr_wdata[0]`` to ``[31]``      M5     57.660      65.916
+   north  5 to 14     ``csr_addr[0]`` to ``[9]``        M5     54.636      57.372
+   north  15 to 46    ``csr_wdata[0]`` to ``[31]``      M5     57.612      65.868
    north  47          ``csr_ack``                       M5     66.684
    north  48          ``csr_error``                     M5     66.924
    north  49 to 80    ``csr_rdata[0]`` to ``[31]``      M5     67.164      75.420
@@ -182,9 +183,9 @@ database and follow from the frozen outline.
    south  1           ``scan_en``                       M5     54.060
    south  2           ``scan_mode``                     M5     55.164
    south  3 to 18     ``scan_in[0]`` to ``[15]``        M5     56.796      74.988
-   south  19          ``core_clk``                      M5     191.196
+   south  19          ``core_clk``                      M5     191.244
    south  20          ``core_rst_n``                    M5     192.012
-   south  21 to 36    ``scan_out[0]`` to ``[15]``       M5     245.004     265.260
+   south  21 to 36    ``scan_out[0]`` to ``[15]``       M5     245.052     265.260
    =====  ==========  ================================  =====  ==========  =========
 
 5.2 Supply pins

@@ -3,16 +3,16 @@ cwp,bench_cycles,40280
 cwp,bench_decision_loop_cycles,7
 cwp,bench_packer_gbps,57.51
 cwp,bench_phy_read_cycles,5
-cwp,cell_area_um2,17197.4
+cwp,cell_area_um2,17195
 cwp,core_area_um2,53543
 cwp,die_area_um2,54252.2
 cwp,excepted_endpoints,326
 cwp,exceptions,14
-cwp,hold_slack_ns,0.006974
+cwp,hold_slack_ns,0.006196
 cwp,max_delays_ns,1.111
 cwp,period_ns,1.111
-cwp,power_mw,124.362
-cwp,setup_slack_ns,0.033041
+cwp,power_mw,124.364
+cwp,setup_slack_ns,0.031069
 cwp,synth_cells,104422
 cwp,timed_endpoints,87546
-cwp,wire_length_um,990813
+cwp,wire_length_um,990580
