@@ -25,6 +25,10 @@ Run 09's sign-off passed the bench group, in which
 every testbench run passes, with a decision loop of 7 cycles and a PHY read
 latency of 5 cycles. It passed the ir group too, at 1.30% drop on VDD and
 1.20% on VSS against 3%. The floorplan check passed among its own checks.
+The states hold in run 16 (release 1.0, commit 8e5083c, on the RTL of
+57283f8): its sign-off of revision A passed the bench group with the same
+7 and 5 cycles and the ir group at 1.31% and 1.20%, and the floorplan
+check passed among its own checks (runs/16_one_signoff.rst).
 
 .. table:: Findings of the plan reviews
 

@@ -296,9 +296,9 @@ The SRAM has a typical view only, and it is used at both corners. Paths into
 and out of the SRAMs are therefore estimates at the slow and fast corners,
 covered by the 10% derate in the block's own timing. Since every port is
 registered at the pin, no arc of the Liberty views passes through an SRAM,
-and the estimate concerns the block's internal slack. On run 09's extracted
-layout, sign-off measured +18.1 ps of setup slack at the slow corner and
-+5.2 ps of hold slack at the fast corner, in both modes.
+and the estimate concerns the block's internal slack. On run 16's extracted
+layout of revision A, sign-off measured +31.1 ps of setup slack at the slow
+corner and +6.2 ps of hold slack at the fast corner, in both modes.
 
 The shift mode has no Liberty view. Shift timing at the top uses the netlist,
 the SPEF and the shift-mode constraints. The constraint files name an
@@ -335,8 +335,8 @@ The differences are listed below.
    Views                  ``build/views/a``                         ``build/views/b``
    =====================  ========================================  =================================================
 
-The decision stage's slack is 43.2% of the core_clk period at the slow corner
-in run 09, against the 30% that the specification asks of revision A.
+The decision stage's slack is 34.2% of the core_clk period at the slow corner
+in run 16, against the 30% that the specification asks of revision A.
 
 9 Views and rebuild
 ===================
@@ -386,6 +386,9 @@ own, and the constraints of each mode afterwards with both corners' SPEF.
                                                                           revision B's ECO, sign-off and own checks
    =====================================================================  ================================================
 
-Run 09's layout is the latest that sign-off has measured, and it is not
-signed off. Views built from it serve integration trials until a layout
-passes sign-off.
+Release 1.0 (commit 8e5083c, run 16): revision A's layout passes sign-off
+(SIGNOFF PASS, also with ``--release``), and its views are the ones to
+integrate. Revision B's layout does not yet pass: setup at SS misses by
+98.8 ps on the ramp path, and 48 routing markers lie beside the nets that
+its ECO routed (README, Open items). Its views, built from run 16's
+revision B database, serve integration trials only.

@@ -240,10 +240,13 @@ signoff-b-build:
 	done; \
 	exit $$status
 
+# SCAN_ODB names revision B's database too: its copy has the same name as
+# SCAN_FINAL_ODB's in SCAN_DIR, and without it the checks that read the copy
+# read revision A's final database (found in run 16).
 signoff-b-check:
 	status=0; \
 	signoff run signoff/cwp_b.toml --out build/signoff/cwp_b -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_cwp_b.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_DIR=build/scan_b SCAN_FINAL_ODB=$(REVB_RESULTS)/6_final.odb \
-	  SCAN_OWN_CHECKS='$(REVB_OWN_CHECKS)' SCAN_MARK_SLACK_PCT=0 || status=1; \
+	  SCAN_ODB=$(REVB_RESULTS)/6_final.odb SCAN_OWN_CHECKS='$(REVB_OWN_CHECKS)' SCAN_MARK_SLACK_PCT=0 || status=1; \
 	exit $$status

@@ -26,6 +26,8 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    13   fixed RTL, grid, cells    detail route  +23.22    0         +4.66      0         2,887  115,198  n/a         57283f8
    14   cells out, padded flops   sign-off      +33.04    0         +6.97      0         0      120,779  17,197      57283f8
    15   clock-pin reach           sign-off      +31.59    0         +4.49      0         0      120,740  17,195      57283f8
+   16   one make signoff, rev A   sign-off      +31.07    0         +6.20      0         0      120,740  17,195      57283f8
+   16B  revision B ECO            sign-off      -98.75    -244.5    +6.20      n/a       0      n/a      17,203      57283f8
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -59,9 +61,14 @@ build folder on commit d454f94, stopped in its ECO step's second full
 route; fill, final stage, GDS, sign-off (without ``--record``) and the own
 checks were then run by hand on the routed database from before that step.
 Its slack is sign-off's, its DRC count the router's, and its cells those at
-global route. Cells count
+global route. Run 16 is one ``make signoff SIGNOFF_ARGS=--record`` from an
+empty build folder on commit 8e5083c (release 1.0); 16B is revision B in
+the same run, the ECO on run 16's final database with revision B's RTL,
+whose slack and area are sign-off's, its TNS the sum over its 4 missing
+endpoints, and its DRC count the router's own on the touched nets (sign-off
+found 48 routing and 8 drc markers). Cells count
 taps and exclude fill. The commit column names the RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
 (``make signoff SIGNOFF_ARGS=--record``) writes the figures of a full
-sign-off run to it. The current file is run 14's.
+sign-off run to it. The current file is run 16's, for both revisions.

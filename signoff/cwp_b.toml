@@ -19,7 +19,12 @@ gds   = "build/cwp_b/results/asap7/cwp/base/6_final.gds"
 [frozen]
 start  = "build/cwp/results/asap7/cwp/base/6_final.odb"
 keep   = ["clock_tree", "pins", "outline"]
-reason = "revision B is an ECO on revision A's routed database, made from the spare cells beside u_mark"
+# RAMP_MIN's eight flops are spare scan flops taken over in place (same
+# master, place and clock net, read from run 16) and renamed to their RTL
+# names, which the equivalence checks need: the clock-tree comparison sees
+# each as a sink removed and one added.
+except = ["spare_00*", "spare_01*", "u_csr.u_core.ramp_min*"]
+reason = "revision B is an ECO on revision A's routed database, made from the spare cells beside u_mark; its eight RAMP_MIN flops are spare flops renamed in place"
 
 [[goal]]
 figure = "eco_cells_touched"
