@@ -242,7 +242,12 @@ on revision A's databases, after make signoff's own run::
 ``signoff run signoff/cwp_b.toml --release --out build/signoff/cwp_b_release``
 (with the frozen ``except`` above)::
 
-   (not ended at this commit)
+   PASS  frozen       4 of 4 items passed, 360 s
+   FAIL  slack        35 of 36 items passed, 582 s
+   ERROR equiv        5 of 6 items passed, 673 s
+   FAIL  drc          3 of 5 items passed, 2520 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL cwp_b (not signed off): 26 passed; failed: equiv, routing, drc, slack; not applicable: antenna, rebuilt, levels, faults
 
 The views of both revisions were built with ``make views-one`` from run 16's
 final databases (build/views/a and build/views/b; 13 files each: GDS,
