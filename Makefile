@@ -43,15 +43,43 @@ tied:
 	test $$(grep -c '^TIED PASS' $(BUILD)/tied/tied.log) -eq 3
 
 # route_touched.tcl reads the router's patch rectangles from a DEF: the
-# parser must place each one, and stop on a RECT that follows no point.
+# parser must place each one, and stop on a RECT that follows no point;
+# route_touched.tcl's reader must keep each escaped name as the database
+# spells it, and stop on a patch of a net that the block lacks.
 def-patches:
 	@mkdir -p $(BUILD)/def_patches
 	python3 flow/scripts/def_patches.py tests/cases/def_patches_good.def $(BUILD)/def_patches/good.txt
 	diff tests/cases/def_patches_expected.txt $(BUILD)/def_patches/good.txt
 	flow/scripts/expect_failure.sh "cannot place the RECT" \
 	  python3 flow/scripts/def_patches.py tests/cases/def_patches_bad.def $(BUILD)/def_patches/bad.txt
+	tclsh tests/cases/route_patches.tcl $(BUILD)/def_patches/good.txt | tee $(BUILD)/def_patches/read.log
+	grep -qx 'ROUTE PATCHES PASS' $(BUILD)/def_patches/read.log
+	cp $(BUILD)/def_patches/good.txt $(BUILD)/def_patches/unknown.txt
+	flow/scripts/expect_failure.sh "a patch names no net of the block: n2" \
+	  tclsh tests/cases/route_patches.tcl $(BUILD)/def_patches/unknown.txt bad
 
-test: lint xcheck xcheck-selftest tied def-patches
+# eco_rounds.sh with a stand-in for the flow's make: met in the second
+# round, its result is the first round's database, with the first round's
+# cells counted; the rounds run out at the limit; a round whose log lacks
+# its last line stops it.
+ECO_ROUNDS_TEST = $(BUILD)/eco_rounds
+eco-rounds:
+	rm -rf $(ECO_ROUNDS_TEST) && mkdir -p $(ECO_ROUNDS_TEST)
+	echo start > $(ECO_ROUNDS_TEST)/in.odb
+	ECO_TEST_LOGS=$(ECO_ROUNDS_TEST) ECO_TEST_MET=2 flow/scripts/eco_rounds.sh 3 $(ECO_ROUNDS_TEST) $(ECO_ROUNDS_TEST) \
+	  $(ECO_ROUNDS_TEST)/in.odb tests/cases/eco_rounds_make.sh | tee $(ECO_ROUNDS_TEST)/met.log
+	grep -qx 'eco_rounds: 7 cells added, resized or moved in all rounds' $(ECO_ROUNDS_TEST)/met.log
+	printf 'start\nround 1\n' | diff - $(ECO_ROUNDS_TEST)/5_2_route.odb
+	ECO_TEST_LOGS=$(ECO_ROUNDS_TEST) flow/scripts/eco_rounds.sh 2 $(ECO_ROUNDS_TEST) $(ECO_ROUNDS_TEST) \
+	  $(ECO_ROUNDS_TEST)/in.odb tests/cases/eco_rounds_make.sh | tee $(ECO_ROUNDS_TEST)/unmet.log
+	grep -q '^eco_rounds: 2 rounds of repair done, not met' $(ECO_ROUNDS_TEST)/unmet.log
+	grep -qx 'eco_rounds: 14 cells added, resized or moved in all rounds' $(ECO_ROUNDS_TEST)/unmet.log
+	printf 'start\nround 1\nround 2\n' | diff - $(ECO_ROUNDS_TEST)/5_2_route.odb
+	flow/scripts/expect_failure.sh "round 2: eco_route.tcl did not finish" \
+	  env ECO_TEST_LOGS=$(ECO_ROUNDS_TEST) ECO_TEST_CRASH=2 flow/scripts/eco_rounds.sh 3 $(ECO_ROUNDS_TEST) \
+	  $(ECO_ROUNDS_TEST) $(ECO_ROUNDS_TEST)/in.odb tests/cases/eco_rounds_make.sh
+
+test: lint xcheck xcheck-selftest tied def-patches eco-rounds
 
 # ---------------------------------------------------------------
 # Sign-off

@@ -148,22 +148,21 @@ revb-eco-bad: $(REVB_ECO)/ramp_cones.v
 	flow/scripts/expect_failure.sh "over the budget of 10" \
 	  $(MAKE) --no-print-directory revb-eco REVB_WORK=$(REVB_WORK)_bad REVB_BUDGET=10 REVB_ROUTE=none
 
-# Extraction and repair as in the flow's route stage. The repair's own
-# count of changed cells joins the ECO's, and the sum must stay within the
-# budget.
-$(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_2_ramp.odb flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/padding.tcl \
+# Extraction and repair in rounds, as in the flow's route stage
+# (eco_rounds.sh). The rounds' own count of changed cells joins the ECO's,
+# and the sum must stay within the budget.
+$(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_2_ramp.odb flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl \
+                             flow/scripts/eco_rounds.sh flow/scripts/padding.tcl \
                              flow/scripts/route_touched.tcl flow/scripts/route_touched_run.tcl flow/scripts/def_patches.py
 	rm -f $(REVB_RESULTS)/5_2_route.odb
-	$(REVB_ORFS) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
-	  CWP_ECO_IN=$< CWP_ECO_SPEF=$(REVB_RESULTS)/5_2_eco.spef
-	$(REVB_ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	  CWP_ECO_ROUTE_TOUCHED=$(if $(filter touched,$(REVB_ROUTE)),1,0) \
-	  CWP_ECO_IN=$< CWP_ECO_SPEF=$(REVB_RESULTS)/5_2_eco.spef CWP_ECO_OUT=$(REVB_RESULTS)/5_2_route.odb
-	@test -f $(REVB_RESULTS)/5_2_route.odb || { echo "revb: eco_route.tcl wrote no database" >&2; exit 1; }
+	flow/scripts/eco_rounds.sh $(CWP_ECO_ROUNDS) $(REVB_RESULTS) $(REVB_LOGS) $< $(REVB_ORFS) \
+	  CWP_ECO_ROUTE_TOUCHED=$(if $(filter touched,$(REVB_ROUTE)),1,0) | tee $(REVB_WORK)/5_2_eco_rounds.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || { echo "revb: the ECO step's rounds failed" >&2; exit 1; }
 	@ramp=$$(awk '$$1 == "cells_touched" {print $$2}' $(REVB_RESULTS)/5_2_ramp_cells.txt); \
-	repair=$$(sed -n 's/^eco_route: \([0-9]*\) cells added, resized or moved.*/\1/p' $(REVB_LOGS)/5_2_eco.log); \
-	total=$$((ramp + $${repair:-0})); \
-	echo "revb: $$ramp cells touched by the ECO, $${repair:-0} by the repair, $$total of $(REVB_BUDGET)"; \
+	repair=$$(sed -n 's/^eco_rounds: \([0-9]*\) cells added, resized or moved in all rounds/\1/p' $(REVB_WORK)/5_2_eco_rounds.log); \
+	[ -n "$$ramp" ] && [ -n "$$repair" ] || { echo "revb: no count of touched cells" >&2; exit 1; }; \
+	total=$$((ramp + repair)); \
+	echo "revb: $$ramp cells touched by the ECO, $$repair by the repair, $$total of $(REVB_BUDGET)"; \
 	[ $$total -le $(REVB_BUDGET) ] || { echo "revb: over the budget of $(REVB_BUDGET) touched cells" >&2; exit 1; }
 	$(REVB_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 

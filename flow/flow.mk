@@ -81,17 +81,22 @@ CWP_CTS_SECTIONS     = Corners and cells|Placement|Clock tree
 CWP_GRT_INPUTS       = $(CWP_RESULTS)/4_cts.odb $(CWP_RESULTS)/4_cts.sdc \
                        $(wildcard flow/scripts/groute_pre.tcl) flow/scripts/padding.tcl
 CWP_GRT_SECTIONS     = Corners and cells|Placement|Routing
-CWP_ROUTE_INPUTS     = $(CWP_RESULTS)/5_1_grt.odb $(CWP_RESULTS)/5_1_grt.sdc flow/scripts/eco_route.tcl \
-                       flow/scripts/eco_extract.tcl flow/scripts/route_touched.tcl \
-                       flow/scripts/route_touched_run.tcl flow/scripts/def_patches.py \
+# Detailed routing (drt) and the ECO step after it (route) are stages of
+# their own, so that a change to the ECO's scripts reruns only the ECO step.
+CWP_DRT_INPUTS       = $(CWP_RESULTS)/5_1_grt.odb $(CWP_RESULTS)/5_1_grt.sdc \
                        flow/scripts/route_pre.tcl flow/scripts/padding.tcl
+CWP_DRT_SECTIONS     = Corners and cells|Placement|Routing|Detailed routing
+CWP_ROUTE_INPUTS     = $(CWP_RESULTS)/5_2_route_pre_eco.odb $(CWP_RESULTS)/5_1_grt.sdc flow/scripts/eco_route.tcl \
+                       flow/scripts/eco_extract.tcl flow/scripts/eco_rounds.sh flow/scripts/route_touched.tcl \
+                       flow/scripts/route_touched_run.tcl flow/scripts/def_patches.py flow/scripts/padding.tcl
 CWP_ROUTE_SECTIONS   = Corners and cells|Placement|Routing|Detailed routing
 CWP_FINAL_INPUTS     = $(CWP_RESULTS)/5_route.odb $(CWP_RESULTS)/5_route.sdc flow/scripts/final_pre.tcl \
                        flow/scripts/eco_vt.tcl $(CWP_RESULTS)/5_2_eco.spef
 CWP_FINAL_SECTIONS   = Corners and cells|Routing|Detailed routing|Finishing
 CWP_CTS_EXTRA        = $(CWP_DONT_USE_LATE)
 CWP_GRT_EXTRA        = $(CWP_DONT_USE_LATE)
-CWP_ROUTE_EXTRA      = $(CWP_DONT_USE_LATE) drt_end_iter=$(CWP_DRT_END_ITER)
+CWP_DRT_EXTRA        = $(CWP_DONT_USE_LATE) drt_end_iter=$(CWP_DRT_END_ITER)
+CWP_ROUTE_EXTRA      = $(CWP_DONT_USE_LATE) drt_end_iter=$(CWP_DRT_END_ITER) eco_rounds=$(CWP_ECO_ROUNDS)
 CWP_FINAL_EXTRA      = $(CWP_DONT_USE_LATE)
 
 CWP_CHECK_INPUTS = flow/check_floorplan.tcl flow/scripts/check_constraints.tcl \
@@ -124,7 +129,8 @@ $(CWP_STAMPS)/floorplan.sha: $(CWP_RESULTS)/1_synth.odb
 $(CWP_STAMPS)/place.sha:     $(CWP_RESULTS)/2_floorplan.odb
 $(CWP_STAMPS)/cts.sha:       $(CWP_RESULTS)/3_place.odb
 $(CWP_STAMPS)/grt.sha:       $(CWP_RESULTS)/4_cts.odb
-$(CWP_STAMPS)/route.sha:     $(CWP_RESULTS)/5_1_grt.odb
+$(CWP_STAMPS)/drt.sha:       $(CWP_RESULTS)/5_1_grt.odb
+$(CWP_STAMPS)/route.sha:     $(CWP_RESULTS)/5_2_route_pre_eco.odb
 $(CWP_STAMPS)/final.sha:     $(CWP_RESULTS)/5_route.odb
 
 # ---------------------------------------------------------------
@@ -151,27 +157,26 @@ $(CWP_RESULTS)/4_cts.odb: $(CWP_STAMPS)/cts.sha
 $(CWP_RESULTS)/5_1_grt.odb: $(CWP_STAMPS)/grt.sha
 	$(CWP_ORFS_LATE) do-5_1_grt
 
-# The flow's run target pipes OpenROAD into tee, so a crash of an ECO script
-# leaves a zero status: each script's last line is looked for in its log.
-
 # Detailed routing runs on more threads than the other stages, pinned so
 # that it repeats exactly. At 14 threads it peaked at 46.6 GB of the
 # machine's 47 (run 04), about 4.3 GB of database and 3 GB a thread, so it
-# runs on 12. The ECO step then repairs what is left against extracted
-# parasitics, before fill.
+# runs on 12.
 CWP_ROUTE_THREADS ?= 12
 
-$(CWP_RESULTS)/5_route.odb: $(CWP_STAMPS)/route.sha
+$(CWP_RESULTS)/5_2_route_pre_eco.odb: $(CWP_STAMPS)/drt.sha
 	$(CWP_ORFS_LATE) NUM_CORES=$(CWP_ROUTE_THREADS) do-5_2_route
-	cp $(CWP_RESULTS)/5_2_route.odb $(CWP_RESULTS)/5_2_route_pre_eco.odb
-	$(CWP_ORFS_LATE) NUM_CORES=$(CWP_ROUTE_THREADS) run RUN_SCRIPT=flow/scripts/eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=5_2_eco_extract CWP_ECO_IN=$(CWP_RESULTS)/5_2_route_pre_eco.odb \
-	  CWP_ECO_SPEF=$(CWP_RESULTS)/5_2_eco.spef
-	grep -q '^eco_extract: setup' $(CWP_LOGS)/5_2_eco_extract.log
-	$(CWP_ORFS_LATE) NUM_CORES=$(CWP_ROUTE_THREADS) run RUN_SCRIPT=flow/scripts/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=5_2_eco CWP_ECO_IN=$(CWP_RESULTS)/5_2_route_pre_eco.odb \
-	  CWP_ECO_SPEF=$(CWP_RESULTS)/5_2_eco.spef CWP_ECO_OUT=$(CWP_RESULTS)/5_2_route.odb
-	grep -Eq '^eco_route( after:|: slew, setup and hold met|: repair not run|: [0-9]+ router violations left)' $(CWP_LOGS)/5_2_eco.log
+	cp $(CWP_RESULTS)/5_2_route.odb $@
+
+# The ECO step then repairs what is left against extracted parasitics, in
+# rounds (eco_rounds.sh): each round's repair is timed by the next round's
+# extraction, since the repair's new nets have no extracted parasitics of
+# their own (run 16's revision B read +9.6 ps after its one round, and
+# sign-off -98.8 ps).
+CWP_ECO_ROUNDS ?= 3
+
+$(CWP_RESULTS)/5_route.odb: $(CWP_STAMPS)/route.sha
+	flow/scripts/eco_rounds.sh $(CWP_ECO_ROUNDS) $(CWP_RESULTS) $(CWP_LOGS) $(CWP_RESULTS)/5_2_route_pre_eco.odb \
+	  $(CWP_ORFS_LATE) NUM_CORES=$(CWP_ROUTE_THREADS)
 	$(CWP_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(CWP_RESULTS)/6_final.odb: $(CWP_STAMPS)/final.sha

@@ -2,10 +2,10 @@
 # eco_route.tcl  Slew, setup and hold repair after routing
 # ---------------------------------------------------------------
 # Detailed routing changes the wires that global routing estimated, so the
-# last violations are repaired here against extracted parasitics. Nets
-# whose cells were added, resized or moved, or whose pins changed, lose
-# their wires and are routed again (route_touched.tcl); every other wire
-# stays as it is. The parasitics come from
+# last violations are repaired here against extracted parasitics: one round
+# of eco_rounds.sh. Nets whose cells were added, resized or moved, or whose
+# pins changed, lose their wires and are routed again (route_touched.tcl);
+# every other wire stays as it is. The parasitics come from
 # eco_extract.tcl's SPEF: an extraction in this session would drop the
 # router's patch wires from the database that it writes.
 
@@ -14,7 +14,15 @@ load_design [file tail $::env(CWP_ECO_IN)] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Every net of the database has the SPEF's parasitics. A net that the
+# repair adds or changes has none in the SPEF: with the SPEF alone it is
+# timed as a bare pin load (run 16's revision B read +9.6 ps after the
+# repair, and sign-off -98.8 ps). The placement estimate goes in first, so
+# that the repair estimates each net that it changes from its placement
+# while every other net keeps its extracted parasitics (a probe on run 16's
+# revision B read the same slack with and without the estimate beneath).
 proc read_parasitics {} {
+    estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(CWP_ECO_SPEF)
     }
@@ -74,20 +82,28 @@ if {[info exists ::env(CWP_DRT_END_ITER)] && $::env(CWP_DRT_END_ITER) ne ""} {
     exit
 }
 
-# The margins are small here: the flow's hold margin stands for the change
-# that extraction brings, which has now happened, and at 15 ps it would give
-# a delay cell to thousands of scan links that meet hold.
+# The hold margin is small here: the flow's stands for the change that
+# extraction brings, which has now happened, and at 15 ps it would give a
+# delay cell to thousands of scan links that meet hold. The setup margin
+# covers the placement estimate of the repair's own nets, which the next
+# round's extraction replaces (eco_rounds.sh).
 set pins_before [dict create]
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
+# The HB delay cells are for hold: as wire buffers they cost a path 120 ps
+# (run 16's revision B: HB1xp67 on u_mark.sojourn_random[15], the worst
+# path at sign-off), so slew and setup repair go without them.
 global_route -start_incremental
+set_dont_use [get_lib_cells HB*]
 if {$slew_before > 0} {
     repair_design -slew_margin 5
 }
-repair_timing -setup_margin 0 -hold_margin 2 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 2
 
 # Only new and resized cells move in legalisation: the others are locked
 # around it.

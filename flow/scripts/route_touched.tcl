@@ -14,17 +14,14 @@
 # router's patch rectangles, which the path iterator does not return, from
 # a DEF of the same database (def_patches.py).
 #
-# Status (run 15, tried on run 14's final database with revision B's ECO):
-# NOT YET SEEN TO FINISH. The router itself converges (237 touched nets
-# alone: 345 to 3 markers, M2 shorts against held wires over new cells;
-# with 1,275 held nets released over the new cells: 2,169 to 0 in six
-# iterations, 19 GB). But its write-back then stopped twice with signal 11
-# in dbITerm::setAccessPoint (it writes access points first) and once with
-# DRT-0300, and the write-back destroys the wire of every net whose wiring
-# is not FIXED, special nets' included. Held wires are therefore now
-# detached from their nets while the router runs and attached after; the
-# access-point crash is not understood, and that version has not yet run
-# to the end.
+# Run 16 routed with it in both revisions' ECO steps (revision A: 40 nets,
+# 0 markers at sign-off; revision B: 1,322 and 3,811 nets, 0 router
+# markers, but 48 at sign-off, beside patches of held nets whose names
+# carry a bus index, whose patches a Tcl list reading had dropped; fixed
+# after run 16 in cwp::read_patches).
+# Held wires are detached from their nets while the router runs and
+# attached after, since its write-back destroys the wire of every net whose
+# wiring is not FIXED, special nets' included.
 
 namespace eval cwp {}
 
@@ -70,6 +67,33 @@ proc cwp::route_touched_apart {nets drc_report work_dir db_out {window_cells {}}
     return $markers
 }
 
+# Patch rectangles by net name, from def_patches.py's output. Each line is
+# split on spaces, not read as a Tcl list: a list reading drops the
+# backslashes of an escaped name (u_sram.read_data\[45\]), which then
+# matched no net, and every net with a bus index in its name was held
+# without its patches (run 16's revision B: 48 spacing markers beside such
+# patches, which the router could not see). Every patch must name a net of
+# the block.
+proc cwp::read_patches {block patch_file} {
+    set patches [dict create]
+    set fh [open $patch_file]
+    while {[gets $fh line] >= 0} {
+        set fields [split $line " "]
+        if {[llength $fields] != 6} {
+            close $fh
+            error "route_touched: unparsed patch line: $line"
+        }
+        lassign $fields name layer x1 y1 x2 y2
+        if {[$block findNet $name] eq "NULL"} {
+            close $fh
+            error "route_touched: a patch names no net of the block: $name"
+        }
+        dict lappend patches $name [list $layer $x1 $y1 $x2 $y2]
+    }
+    close $fh
+    return $patches
+}
+
 proc cwp::route_touched {nets drc_report work_dir {window_cells {}}} {
     set block [ord::get_db_block]
     set touched [dict create]
@@ -85,13 +109,12 @@ proc cwp::route_touched {nets drc_report work_dir {window_cells {}}} {
     write_def $def_file
     exec python3 $::env(CWP_FLOW_DIR)/scripts/def_patches.py $def_file $patch_file >@ stdout
     file delete $def_file
-    set patches [dict create]
-    set fh [open $patch_file]
-    while {[gets $fh line] >= 0} {
-        lassign $line name layer x1 y1 x2 y2
-        dict lappend patches $name [list $layer $x1 $y1 $x2 $y2]
+    set patches [cwp::read_patches $block $patch_file]
+    set patch_count 0
+    dict for {name rects} $patches {
+        incr patch_count [llength $rects]
     }
-    close $fh
+    set held_patches 0
 
     # Windows around the cells that the ECO placed or connected anew
     # (window_cells; by default every cell that a touched net reaches): a
@@ -228,6 +251,7 @@ proc cwp::route_touched {nets drc_report work_dir {window_cells {}}} {
                 }
                 odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE
                 incr held_boxes
+                incr held_patches
             }
         }
         # The router takes a special net with guides for one to route
@@ -236,8 +260,8 @@ proc cwp::route_touched {nets drc_report work_dir {window_cells {}}} {
         $net setSpecial
         dict set held $name $net
     }
-    puts [format "route_touched: %d nets held as special wiring (%d shapes), %d to route (%d of them released from the windows), %d s" \
-              [dict size $held] $held_boxes [dict size $touched] $released [expr {[clock seconds] - $t0}]]
+    puts [format "route_touched: %d nets held as special wiring (%d shapes, %d of the %d patch rectangles), %d to route (%d of them released from the windows), %d s" \
+              [dict size $held] $held_boxes $held_patches $patch_count [dict size $touched] $released [expr {[clock seconds] - $t0}]]
 
     # Guides for the nets to route, now the only regular nets with pins.
     # A final database keeps no guides, so the released nets have none.
