@@ -72,7 +72,7 @@ eco-rounds:
 	printf 'start\nround 1\n' | diff - $(ECO_ROUNDS_TEST)/5_2_route.odb
 	ECO_TEST_LOGS=$(ECO_ROUNDS_TEST) flow/scripts/eco_rounds.sh 2 $(ECO_ROUNDS_TEST) $(ECO_ROUNDS_TEST) \
 	  $(ECO_ROUNDS_TEST)/in.odb tests/cases/eco_rounds_make.sh | tee $(ECO_ROUNDS_TEST)/unmet.log
-	grep -q '^eco_rounds: 2 rounds of repair done, not met' $(ECO_ROUNDS_TEST)/unmet.log
+	grep -q '^eco_rounds: not met after 2 rounds of repair' $(ECO_ROUNDS_TEST)/unmet.log
 	grep -qx 'eco_rounds: 14 cells added, resized or moved in all rounds' $(ECO_ROUNDS_TEST)/unmet.log
 	printf 'start\nround 1\nround 2\n' | diff - $(ECO_ROUNDS_TEST)/5_2_route.odb
 	flow/scripts/expect_failure.sh "round 2: eco_route.tcl did not finish" \

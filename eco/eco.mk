@@ -212,6 +212,34 @@ revb-equiv-bad: $(REVB_CUT) eco/ramp_equiv.py
 	flow/scripts/expect_failure.sh "RAMP EQUIV FAIL" \
 	  $(REVB_EQUIV) --cut $(REVB_RESULTS)/$(REVB_CUT_STAGE)_cut_bad.v --out $(REVB_WORK)/equiv/$(REVB_CUT_STAGE)_bad
 
+# The next states of the registers that sign-off's equiv leaves undecided
+# between revision B's final netlist and its resynthesis (the CRC registers
+# of u_pack.u_return, whose XOR trees the two syntheses build differently;
+# its proof stops at 50,000 conflicts), proven by eco/cone_equiv.py with no
+# conflict limit. The bad case turns the gate netlist's first XNOR2 of the
+# cut into an XOR2.
+REVB_CONE_REGISTERS ?= u_pack.u_return.c1_data_crc u_pack.u_return.c3_fcs
+REVB_CONE_LIBS    = $(REVB_CELL_LIBS) \
+                    $(foreach vt,LVT RVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+REVB_CONE         = $(REVB_WORK)/cone_equiv
+REVB_CONE_EQUIV   = python3 eco/cone_equiv.py --gold $(REVB_RESULTS)/1_2_yosys.v \
+                    --registers $(REVB_CONE_REGISTERS) --libs $(REVB_CONE_LIBS)
+
+.PHONY: revb-cone-equiv revb-cone-equiv-bad
+revb-cone-equiv: $(REVB_RESULTS)/6_final.odb eco/cone_equiv.py
+	$(REVB_CONE_EQUIV) --gate $(REVB_RESULTS)/6_final.v --out $(REVB_CONE)/good | tee $(REVB_WORK)/cone_equiv.log
+	grep -qx 'CONE EQUIV PASS' $(REVB_WORK)/cone_equiv.log
+
+revb-cone-equiv-bad: revb-cone-equiv
+	inst=$$(awk '$$1 ~ /^XNOR2x/ { sub(/^\\/, "", $$2); print $$2; exit }' $(REVB_CONE)/good/gate.v); \
+	test -n "$$inst" || { echo "revb: no XNOR2 in the gate cut" >&2; exit 1; }; \
+	echo "revb: $$inst made an XOR2 in the bad gate netlist"; \
+	awk -v inst="$$inst" '($$2 == inst || $$2 == "\\" inst) && $$1 ~ /^XNOR2x/ { sub(/XNOR2/, "XOR2") } { print }' \
+	  $(REVB_RESULTS)/6_final.v > $(REVB_CONE)/6_final_bad.v
+	flow/scripts/expect_failure.sh "CONE EQUIV FAIL" \
+	  $(REVB_CONE_EQUIV) --gate $(REVB_CONE)/6_final_bad.v --out $(REVB_CONE)/bad
+
 # ---------------------------------------------------------------
 # Revision B's sign-off
 # ---------------------------------------------------------------
@@ -221,7 +249,7 @@ revb-equiv-bad: $(REVB_CUT) eco/ramp_equiv.py
 # checks on revision B's final database. The decision stage has used its
 # slack for the ramp, so its check asks only that the stage meets timing.
 REVB_OWN_CHECKS = own-scan-sim own-placed own-mark-slack own-clock-tree
-REVB_SIGNOFF_STEPS = revb-test revb-synth revb-gds revb-equiv
+REVB_SIGNOFF_STEPS = revb-test revb-synth revb-gds revb-equiv revb-cone-equiv-bad
 
 .PHONY: signoff-b signoff-b-build signoff-b-check
 signoff-b:

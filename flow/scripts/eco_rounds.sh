@@ -45,7 +45,7 @@ while :; do
     grep -q '^eco_extract: setup' "$logs/5_2_eco_extract_$round.log" \
         || fail "round $round: eco_extract.tcl did not finish (see $logs/5_2_eco_extract_$round.log)"
     if (( round > rounds )); then
-        echo "eco_rounds: $rounds rounds of repair done, not met: $(grep '^eco_extract: setup' "$logs/5_2_eco_extract_$round.log")"
+        echo "eco_rounds: not met after $rounds rounds of repair: $(grep '^eco_extract: setup' "$logs/5_2_eco_extract_$round.log")"
         break
     fi
     out=$results/5_2_eco_$round.odb
