@@ -28,6 +28,8 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    15   clock-pin reach           sign-off      +31.59    0         +4.49      0         0      120,740  17,195      57283f8
    16   one make signoff, rev A   sign-off      +31.07    0         +6.20      0         0      120,740  17,195      57283f8
    16B  revision B ECO            sign-off      -98.75    -244.5    +6.20      n/a       0      n/a      17,203      57283f8
+   17   held patches, ECO rounds  sign-off      +31.07    0         +6.20      0         0      120,740  17,195      57283f8
+   17B  revision B, ECO rounds    ECO step      +15.32    0         +2.54      n/a       0      n/a      n/a         57283f8
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -66,7 +68,14 @@ empty build folder on commit 8e5083c (release 1.0); 16B is revision B in
 the same run, the ECO on run 16's final database with revision B's RTL,
 whose slack and area are sign-off's, its TNS the sum over its 4 missing
 endpoints, and its DRC count the router's own on the touched nets (sign-off
-found 48 routing and 8 drc markers). Cells count
+found 48 routing and 8 drc markers). Run 17 is ``make signoff
+CWP_THREADS=10 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record`` on commit ed2304e,
+started on a copy of run 16's build folder with run 16's detailed route
+taken over (its database given a later date by hand, since the new stage
+had the same inputs); its revision A figures are sign-off's and equal run
+16's. 17B is revision B in the same run: its slack and hold are the ECO
+step's last extraction, since the machine was replaced while its sign-off
+ran, and its DRC count is the router's own. Cells count
 taps and exclude fill. The commit column names the RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
