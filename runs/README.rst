@@ -30,6 +30,8 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    16B  revision B ECO            sign-off      -98.75    -244.5    +6.20      n/a       0      n/a      17,203      57283f8
    17   held patches, ECO rounds  sign-off      +31.07    0         +6.20      0         0      120,740  17,195      57283f8
    17B  revision B, ECO rounds    ECO step      +15.32    0         +2.54      n/a       0      n/a      n/a         57283f8
+   18   make signoff, stopped     detail route  lost      lost      lost       lost      n/a    lost     n/a         57283f8
+   19   one make signoff, rev A   sign-off      +31.08    0         +6.20      0         0      120,740  17,195      57283f8
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -75,7 +77,14 @@ taken over (its database given a later date by hand, since the new stage
 had the same inputs); its revision A figures are sign-off's and equal run
 16's. 17B is revision B in the same run: its slack and hold are the ECO
 step's last extraction, since the machine was replaced while its sign-off
-ran, and its DRC count is the router's own. Cells count
+ran, and its DRC count is the router's own. Run 18 is ``make signoff
+CWP_THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` from an empty build
+folder on commit 8ab8396, ended in detailed routing by a restart of the
+environment; its build folder and log were lost with the machine, so its
+figures are too.
+Run 19 is the same command on commit 0c3c12b (the same flow inputs) from an
+empty build folder; its revision A figures are sign-off's, its DRC count
+the router's, and its cells those at global route. Cells count
 taps and exclude fill. The commit column names the RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``

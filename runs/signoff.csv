@@ -12,10 +12,10 @@ cwp,hold_slack_ns,0.006196
 cwp,max_delays_ns,1.111
 cwp,period_ns,1.111
 cwp,power_mw,124.364
-cwp,setup_slack_ns,0.031069
+cwp,setup_slack_ns,0.031082
 cwp,synth_cells,104422
 cwp,timed_endpoints,87546
-cwp,wire_length_um,990580
+cwp,wire_length_um,990586
 cwp_b,bench_cycles,40330
 cwp_b,bench_decision_loop_cycles,7
 cwp_b,bench_packer_gbps,57.51
