@@ -269,9 +269,12 @@ signoff-b-build:
 
 # SCAN_ODB names revision B's database too: its copy has the same name as
 # SCAN_FINAL_ODB's in SCAN_DIR, and without it the checks that read the copy
-# read revision A's final database (found in run 16).
+# read revision A's final database (found in run 16). revb-gds is made
+# first, since the build's later steps need only the final database: in
+# run 19 a failed revb-gds step left the sign-off without its GDS.
 signoff-b-check:
 	status=0; \
+	$(MAKE) --no-print-directory revb-gds || status=1; \
 	signoff run signoff/cwp_b.toml --out build/signoff/cwp_b -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_cwp_b.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_DIR=build/scan_b SCAN_FINAL_ODB=$(REVB_RESULTS)/6_final.odb \
