@@ -388,7 +388,10 @@ own, and the constraints of each mode afterwards with both corners' SPEF.
 
 Release 1.0 (commit 8e5083c, run 16): revision A's layout passes sign-off
 (SIGNOFF PASS, also with ``--release``), and its views are the ones to
-integrate. Revision B's layout does not yet pass: setup at SS misses by
-98.8 ps on the ramp path, and 48 routing markers lie beside the nets that
-its ECO routed (README, Open items). Its views, built from run 16's
-revision B database, serve integration trials only.
+integrate. Run 19 (commit 0c3c12b, from an empty build folder) rebuilt
+revision A with the same sign-off verdict and figures within 0.02 ps of
+setup. Revision B's layout does not yet pass: in run 19 its setup (+23.6
+ps) and routing pass, but one pin's slew at SS is 0.3274 ns against 0.32
+ns, and sign-off's equiv leaves 8 CRC registers undecided (README, Open
+items). Its views, built from run 19's revision B database, serve
+integration trials only.

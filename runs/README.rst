@@ -32,6 +32,7 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    17B  revision B, ECO rounds    ECO step      +15.32    0         +2.54      n/a       0      n/a      n/a         57283f8
    18   make signoff, stopped     detail route  lost      lost      lost       lost      n/a    lost     n/a         57283f8
    19   one make signoff, rev A   sign-off      +31.08    0         +6.20      0         0      120,740  17,195      57283f8
+   19B  revision B, ECO rounds    sign-off      +23.60    0         +6.20      n/a       0      n/a      17,205      57283f8
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -84,7 +85,10 @@ environment; its build folder and log were lost with the machine, so its
 figures are too.
 Run 19 is the same command on commit 0c3c12b (the same flow inputs) from an
 empty build folder; its revision A figures are sign-off's, its DRC count
-the router's, and its cells those at global route. Cells count
+the router's, and its cells those at global route. 19B is revision B in the
+same run: its slack and area are sign-off's, and its DRC count the
+router's own on the touched nets (sign-off's routing passed; its drc ran
+on the GDS afterwards, runs/19_both_revisions.rst). Cells count
 taps and exclude fill. The commit column names the RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
