@@ -60,8 +60,11 @@ def-patches:
 
 # eco_rounds.sh with a stand-in for the flow's make: met in the second
 # round, its result is the first round's database, with the first round's
-# cells counted; the rounds run out at the limit; a round whose log lacks
-# its last line stops it.
+# cells counted; the rounds run out at the limit; after the limit, the last
+# extraction's slew decides as its setup does (met or not met, as in run
+# 19's revision B: setup +23.60 ps with one pin over the slew limit); a
+# round whose log lacks its last line, or an extraction line without its
+# slew count, stops it.
 ECO_ROUNDS_TEST = $(BUILD)/eco_rounds
 eco-rounds:
 	rm -rf $(ECO_ROUNDS_TEST) && mkdir -p $(ECO_ROUNDS_TEST)
@@ -75,6 +78,15 @@ eco-rounds:
 	grep -q '^eco_rounds: not met after 2 rounds of repair' $(ECO_ROUNDS_TEST)/unmet.log
 	grep -qx 'eco_rounds: 14 cells added, resized or moved in all rounds' $(ECO_ROUNDS_TEST)/unmet.log
 	printf 'start\nround 1\nround 2\n' | diff - $(ECO_ROUNDS_TEST)/5_2_route.odb
+	ECO_TEST_LOGS=$(ECO_ROUNDS_TEST) ECO_TEST_SETUP=23.60 ECO_TEST_SLEW=1 flow/scripts/eco_rounds.sh 2 $(ECO_ROUNDS_TEST) \
+	  $(ECO_ROUNDS_TEST) $(ECO_ROUNDS_TEST)/in.odb tests/cases/eco_rounds_make.sh | tee $(ECO_ROUNDS_TEST)/slew.log
+	grep -q '^eco_rounds: not met after 2 rounds of repair: .*slew violations 1$$' $(ECO_ROUNDS_TEST)/slew.log
+	ECO_TEST_LOGS=$(ECO_ROUNDS_TEST) ECO_TEST_SETUP=23.60 flow/scripts/eco_rounds.sh 2 $(ECO_ROUNDS_TEST) \
+	  $(ECO_ROUNDS_TEST) $(ECO_ROUNDS_TEST)/in.odb tests/cases/eco_rounds_make.sh | tee $(ECO_ROUNDS_TEST)/last.log
+	grep -q '^eco_rounds: met after 2 rounds of repair: .*slew violations 0$$' $(ECO_ROUNDS_TEST)/last.log
+	flow/scripts/expect_failure.sh "no setup, hold and slew in" \
+	  env ECO_TEST_LOGS=$(ECO_ROUNDS_TEST) ECO_TEST_OLD_LINE=1 flow/scripts/eco_rounds.sh 1 $(ECO_ROUNDS_TEST) \
+	  $(ECO_ROUNDS_TEST) $(ECO_ROUNDS_TEST)/in.odb tests/cases/eco_rounds_make.sh
 	flow/scripts/expect_failure.sh "round 2: eco_route.tcl did not finish" \
 	  env ECO_TEST_LOGS=$(ECO_ROUNDS_TEST) ECO_TEST_CRASH=2 flow/scripts/eco_rounds.sh 3 $(ECO_ROUNDS_TEST) \
 	  $(ECO_ROUNDS_TEST) $(ECO_ROUNDS_TEST)/in.odb tests/cases/eco_rounds_make.sh

@@ -171,8 +171,11 @@ $(CWP_RESULTS)/5_2_route_pre_eco.odb: $(CWP_STAMPS)/drt.sha
 # rounds (eco_rounds.sh): each round's repair is timed by the next round's
 # extraction, since the repair's new nets have no extracted parasitics of
 # their own (run 16's revision B read +9.6 ps after its one round, and
-# sign-off -98.8 ps).
-CWP_ECO_ROUNDS ?= 3
+# sign-off -98.8 ps). Run 19's revision B ended its three rounds with one
+# pin over the slew limit, which a fourth repair would have been given;
+# the rounds after the first touched 20 nets or fewer, and rounds stop as
+# soon as an extraction is met, so the limit is five.
+CWP_ECO_ROUNDS ?= 5
 
 $(CWP_RESULTS)/5_route.odb: $(CWP_STAMPS)/route.sha
 	flow/scripts/eco_rounds.sh $(CWP_ECO_ROUNDS) $(CWP_RESULTS) $(CWP_LOGS) $(CWP_RESULTS)/5_2_route_pre_eco.odb \

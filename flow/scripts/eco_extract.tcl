@@ -19,6 +19,14 @@ write_spef $::env(CWP_ECO_SPEF)
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(CWP_ECO_SPEF)
 }
-puts [format "eco_extract: setup %.2f ps, hold %.2f ps, setup TNS %.1f ps" \
+# Slew counts as setup and hold do: run 19's revision B ended its rounds
+# on an extraction that printed setup and hold only, and sign-off found one
+# pin over the slew limit (spare_051/A, 0.3274 ns at SS) that no round was
+# told of. The pins over the limit are listed below the summary.
+set slew_violations [sta::max_slew_violation_count]
+puts [format "eco_extract: setup %.2f ps, hold %.2f ps, setup TNS %.1f ps, slew violations %d" \
           [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
-          [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+          [expr {[sta::total_negative_slack_cmd max] * 1e12}] $slew_violations]
+if {$slew_violations > 0} {
+    report_check_types -max_slew -violators
+}

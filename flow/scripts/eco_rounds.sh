@@ -11,7 +11,8 @@
 # extraction times them. The rounds end when a round finds slew, setup and
 # hold met (its database is the result, and 5_2_eco.spef is its own), or
 # after ROUNDS repairs, with one extraction more so that 5_2_eco.spef is the
-# result's. MAKE_COMMAND is the flow's make command with its settings.
+# result's; that extraction's setup, hold and slew say whether the result is
+# met. MAKE_COMMAND is the flow's make command with its settings.
 # Prints the sum of the rounds' changed cells (a cell changed in two
 # rounds counts twice).
 set -euo pipefail
@@ -45,7 +46,18 @@ while :; do
     grep -q '^eco_extract: setup' "$logs/5_2_eco_extract_$round.log" \
         || fail "round $round: eco_extract.tcl did not finish (see $logs/5_2_eco_extract_$round.log)"
     if (( round > rounds )); then
-        echo "eco_rounds: not met after $rounds rounds of repair: $(grep '^eco_extract: setup' "$logs/5_2_eco_extract_$round.log")"
+        # The last extraction decides: setup, hold and slew, as eco_route.tcl
+        # decides before a repair (run 19's revision B stopped here with
+        # one pin over the slew limit, which this line did not show).
+        summary=$(grep '^eco_extract: setup' "$logs/5_2_eco_extract_$round.log")
+        read -r setup hold slew < <(sed -n 's/^eco_extract: setup \(-\{0,1\}[0-9.]*\) ps, hold \(-\{0,1\}[0-9.]*\) ps, .*, slew violations \([0-9]*\)$/\1 \2 \3/p' \
+            <<< "$summary") || true
+        [[ -n ${slew:-} ]] || fail "round $round: no setup, hold and slew in '$summary'"
+        if awk -v s="$setup" -v h="$hold" -v n="$slew" 'BEGIN { exit !(s >= 0 && h >= 0 && n == 0) }'; then
+            echo "eco_rounds: met after $rounds rounds of repair: $summary"
+        else
+            echo "eco_rounds: not met after $rounds rounds of repair: $summary"
+        fi
         break
     fi
     out=$results/5_2_eco_$round.odb

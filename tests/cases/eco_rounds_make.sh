@@ -7,6 +7,10 @@
 # reads. ECO_TEST_LOGS is the log folder; eco_route.tcl's round finds the
 # block met at round ECO_TEST_MET, changes 7 cells in each round before it,
 # and leaves its log without its last line at round ECO_TEST_CRASH.
+# eco_extract.tcl's line gives setup ECO_TEST_SETUP (-1.00 ps unless set)
+# and ECO_TEST_SLEW pins over the slew limit (0 unless set), or the line
+# without a slew count that eco_extract.tcl printed before run 20 when
+# ECO_TEST_OLD_LINE is set.
 set -euo pipefail
 declare -A arg
 for word in "$@"; do
@@ -17,7 +21,11 @@ round=${stem##*_}
 log=$ECO_TEST_LOGS/$stem.log
 case ${arg[RUN_SCRIPT]} in
     */eco_extract.tcl)
-        echo "eco_extract: setup -1.00 ps, hold 2.00 ps, setup TNS -1.0 ps" > "$log" ;;
+        if [[ -n ${ECO_TEST_OLD_LINE:-} ]]; then
+            echo "eco_extract: setup -1.00 ps, hold 2.00 ps, setup TNS -1.0 ps" > "$log"
+        else
+            echo "eco_extract: setup ${ECO_TEST_SETUP:--1.00} ps, hold 2.00 ps, setup TNS -1.0 ps, slew violations ${ECO_TEST_SLEW:-0}" > "$log"
+        fi ;;
     */eco_route.tcl)
         echo "eco_route before: setup -1.00 ps" > "$log"
         [[ $round == "${ECO_TEST_CRASH:-0}" ]] && exit 0
