@@ -113,14 +113,28 @@ REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
             WORK_HOME=$(REVB_WORK) NUM_CORES=$(REVB_THREADS) CWP_DESIGN_JSON=$(REVB_JSON) \
             DONT_USE_CELLS='$(CWP_DONT_USE_LATE)'
 
-.PHONY: revb-synth revb-eco revb-eco-bad revb-layout revb-gds
+.PHONY: revb-synth revb-synth-eco revb-eco revb-eco-bad revb-layout revb-gds
 
-# Revision B's own synthesis is the reference netlist of sign-off's
-# comparison with the ECO's final netlist. It places nothing.
+# Revision B's own synthesis of its patched RTL. It places nothing, and is
+# the reference of the CRC registers' own proof (revb-cone-equiv).
 revb-synth: revb-rtl
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(REVB_WORK) \
 	  NUM_CORES=$(REVB_THREADS) CWP_DESIGN_JSON=$(REVB_JSON) DONT_USE_CELLS='$(CWP_DONT_USE)' \
 	  do-yosys-canonicalize do-yosys
+
+# Revision B's synthesised netlist, the reference of sign-off's comparison
+# with the ECO's final netlist (signoff/cwp_b.toml): revision A's
+# synthesised netlist with the ECO made in it as the layout ECO makes it
+# (eco/ramp_netlist_eco.py), the netlist from which revision B's layout is
+# made. Against revision B's own synthesis, sign-off's equiv left the CRC
+# registers undecided in runs 16 and 19, since the two syntheses build
+# their XOR trees differently.
+REVB_SYNTH_ECO = $(REVB_RESULTS)/1_2_yosys_eco.v
+revb-synth-eco: $(REVB_SYNTH_ECO)
+$(REVB_SYNTH_ECO): $(REVB_BASE)/1_2_yosys.v $(REVB_ECO)/ramp_cones.v eco/ramp_netlist_eco.py
+	@mkdir -p $(@D)
+	python3 eco/ramp_netlist_eco.py $< $(REVB_ECO)/ramp_cones.v $(REVB_ECO)/synth_cut.v $@.tmp
+	mv $@.tmp $@
 
 revb-eco: $(REVB_RESULTS)/5_2_ramp.odb
 revb-layout: $(REVB_RESULTS)/6_final.odb
@@ -244,12 +258,12 @@ revb-cone-equiv-bad: revb-cone-equiv
 # Revision B's sign-off
 # ---------------------------------------------------------------
 # After revision A's (make signoff runs it last): the bench on the patched
-# RTL, the reference synthesis, the layout ECO to the GDS, the proof of the
-# changed registers, every group of sign-off in both modes, and the own
-# checks on revision B's final database. The decision stage has used its
+# RTL, its own synthesis and the reference netlist, the layout ECO to the
+# GDS, the proof of the changed registers, every group of sign-off in both
+# modes, and the own checks on revision B's final database. The decision stage has used its
 # slack for the ramp, so its check asks only that the stage meets timing.
 REVB_OWN_CHECKS = own-scan-sim own-placed own-mark-slack own-clock-tree
-REVB_SIGNOFF_STEPS = revb-test revb-synth revb-gds revb-equiv revb-cone-equiv-bad
+REVB_SIGNOFF_STEPS = revb-test revb-synth revb-synth-eco revb-gds revb-equiv revb-cone-equiv-bad
 
 .PHONY: signoff-b signoff-b-build signoff-b-check
 signoff-b:
@@ -269,12 +283,13 @@ signoff-b-build:
 
 # SCAN_ODB names revision B's database too: its copy has the same name as
 # SCAN_FINAL_ODB's in SCAN_DIR, and without it the checks that read the copy
-# read revision A's final database (found in run 16). revb-gds is made
-# first, since the build's later steps need only the final database: in
-# run 19 a failed revb-gds step left the sign-off without its GDS.
+# read revision A's final database (found in run 16). revb-gds and the
+# reference netlist (revb-synth-eco) are made first, since the build's
+# later steps need only the final database: in run 19 a failed revb-gds
+# step left the sign-off without its GDS.
 signoff-b-check:
 	status=0; \
-	$(MAKE) --no-print-directory revb-gds || status=1; \
+	$(MAKE) --no-print-directory revb-gds revb-synth-eco || status=1; \
 	signoff run signoff/cwp_b.toml --out build/signoff/cwp_b -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_cwp_b.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_DIR=build/scan_b SCAN_FINAL_ODB=$(REVB_RESULTS)/6_final.odb \

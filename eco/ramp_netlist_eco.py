@@ -7,10 +7,21 @@
 # registers as ramp_cut.tcl does. ramp_equiv.py then proves the method
 # before any layout exists: revision A's compare with its step-threshold
 # pins on the ramp point, and the mapped ECO logic.
+#
+# ramp_netlist_eco.py NETLIST CONES CUT [PATCHED]
+#
+# With PATCHED, it also writes the whole of revision A's netlist with the
+# ECO made in it: revision B's synthesised netlist, from which its layout
+# is made (the layout ECO makes the same changes on revision A's final
+# database). Cells whose connections change are written again, with their
+# other connections as NETLIST spells them; the ECO's cells and RAMP_MIN's
+# flops (on core_clk, as the RTL clocks them) are added before endmodule,
+# and their new nets are declared with the netlist's wires.
 import re
 import sys
 
 netlist_path, cones_path, out_path = sys.argv[1:4]
+patched_path = sys.argv[4] if len(sys.argv) > 4 else None
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 
@@ -22,13 +33,22 @@ def plain(name):
 # ---------------------------------------------------------------
 # Revision A's netlist
 # ---------------------------------------------------------------
+netlist_text = open(netlist_path).read()
 cells = {}
-for kind, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*?)\);",
-                                   open(netlist_path).read(), re.M):
+spans = {}
+spelled = {}
+for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*?)\);", netlist_text, re.M):
+    kind, name, body = match.groups()
     if kind in ("module", "wire", "input", "output", "assign", "reg"):
         continue
-    pins = {pin: plain(net) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+    pins = {}
+    for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+        pins[pin] = plain(net)
+        # an escaped name ends at white space, which its spelling keeps
+        spelled.setdefault(plain(net), net.strip() + (" " if net.strip().startswith("\\") else ""))
     cells[plain(name)] = [kind, pins]
+    spans[plain(name)] = (match.start(), match.end())
+original = {cell: dict(pins) for cell, (kind, pins) in cells.items()}
 
 
 def sequential(cell):
@@ -115,6 +135,75 @@ for bit in range(16):
             elif cell in cone:
                 outputs.setdefault(f"ramp_point_n[{bit}]", []).append((cell, pin))
                 compare_pins += 1
+
+# A compare gate that also drives logic outside the cone directly (the
+# register read-back shares the threshold's inverters with the compare)
+# is split, as ramp_eco.tcl splits it in the layout: a copy of it, on the
+# same inputs, takes the outside loads, and the original is left to the
+# cone. Without the split the read-back of result_rdata[7] changed with
+# the ramp point (sign-off's equiv on the first patched netlist, against
+# run 19's revision B layout).
+target_cells = {registers[register] for register in decisions}
+rewired = sorted({cell for port, pins in outputs.items() if port.startswith("ramp_point_n") for cell, pin in pins})
+
+
+def output_net(cell):
+    return next(net for pin, net in cells[cell][1].items() if pin in OUTPUT_PINS)
+
+
+# Logic that reaches no register, macro or output port is dead: synthesis
+# keeps it for a kept wire (u_mark.step_greater, step_equal), and the
+# layout has removed it, so it neither splits a gate nor stops the ECO.
+output_ports = set(re.findall(r"^\s*output\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", netlist_text, re.M))
+
+
+def live(cell):
+    pending, seen_cells = [cell], set()
+    while pending:
+        cell = pending.pop()
+        if cell in seen_cells:
+            continue
+        seen_cells.add(cell)
+        if sequential(cell) or not re.search(r"_ASAP7_75t_(L|R|SL)$", cells[cell][0]):
+            return True
+        for pin, net in cells[cell][1].items():
+            if pin not in OUTPUT_PINS:
+                continue
+            if re.sub(r"\[\d+\]$", "", net) in output_ports:
+                return True
+            pending += [load for load, load_pin in loads.get(net, [])]
+    return False
+
+
+splits = 0
+for cell in rewired:
+    outside = [(load, pin) for load, pin in loads.get(output_net(cell), [])
+               if load not in target_cells and load not in cone and live(load)]
+    if not outside:
+        continue
+    copy, kept = f"ramp_eco_keep_{splits}", f"ramp_eco_keep_net_{splits}"
+    print(f"ramp_netlist_eco: {cell} split, {len(outside)} loads outside the cone moved to {copy}")
+    cells[copy] = [cells[cell][0], {pin: (kept if pin in OUTPUT_PINS else net)
+                                    for pin, net in cells[cell][1].items()}]
+    for load, pin in outside:
+        cells[load][1][pin] = kept
+    splits += 1
+
+# A compare gate that still feeds logic outside the cone, through other
+# gates, would change that logic as well
+pending = list(rewired)
+seen = set()
+while pending:
+    cell = pending.pop()
+    if cell in seen:
+        continue
+    seen.add(cell)
+    for load, pin in loads.get(output_net(cell), []):
+        if load in target_cells or cells[load][1].get(pin) != output_net(cell):
+            continue
+        if load not in cone and live(load):
+            sys.exit(f"ramp_netlist_eco: compare gate {cell} reaches {load} outside the decision cone")
+        pending.append(load)
 
 # ---------------------------------------------------------------
 # ECO logic
@@ -204,5 +293,54 @@ assigns = [f"  assign {wire(net)} = {'~' if inverted else ''}\\{base} [{bit}];"
 assigns += [f"  assign \\{base} [{bit}] = {wire(net)};" for (base, bit), net in cut_outputs.items()]
 lines += [f"  wire {name};" for name in names.values()] + assigns + instances + ["endmodule"]
 open(out_path, "w").write("\n".join(lines) + "\n")
-print(f"ramp_netlist_eco: {len(cone)} cells in the decision cone, {compare_pins} compare pins, "
+print(f"ramp_netlist_eco: {len(cone)} cells in the decision cone, {compare_pins} compare pins, {splits} split, "
       f"{len(cut_cells)} cells and {len(cut_inputs)} inputs in the cut")
+
+# ---------------------------------------------------------------
+# The whole netlist with the ECO made in it
+# ---------------------------------------------------------------
+if patched_path:
+    new_nets = {}
+
+    def spell_net(net):
+        if net in spelled:
+            return spelled[net]
+        return new_nets.setdefault(net, re.sub(r"[^A-Za-z0-9_]", "_", net))
+
+    def spell_cell(name):
+        return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\" + name + " "
+
+    def instance(kind, name, pins):
+        connections = ",\n".join(f"    .{pin}({spell_net(net)})" for pin, net in pins.items())
+        return f"  {kind} {spell_cell(name)} (\n{connections}\n  );"
+
+    added = [cell for cell in cells if cell not in original]
+    changed = [cell for cell in original if cells[cell][1] != original[cell]]
+    for cell in added:
+        if sequential(cell):
+            # RAMP_MIN's flops: the cut's stand-in master becomes the flop
+            # that synthesis maps the RTL's registers to, on core_clk
+            cells[cell] = ["DFFHQNx1_ASAP7_75t_L", {"CLK": "core_clk", **cells[cell][1]}]
+    edits = sorted((spans[cell][0], spans[cell][1], instance(cells[cell][0], cell, cells[cell][1]).lstrip())
+                   for cell in changed)
+    text = []
+    at = 0
+    for start, end, replacement in edits:
+        start += len(netlist_text[start:end]) - len(netlist_text[start:end].lstrip())
+        text.append(netlist_text[at:start])
+        text.append(replacement)
+        at = end
+    text.append(netlist_text[at:])
+    patched = "".join(text)
+    additions = "\n".join(instance(cells[cell][0], cell, cells[cell][1]) for cell in added)
+    module_end = patched.rindex("endmodule")
+    patched = patched[:module_end] + additions + "\n" + patched[module_end:]
+    clash = set(new_nets.values()) & set(spelled.values())
+    if clash:
+        sys.exit(f"ramp_netlist_eco: new nets clash with the netlist's: {sorted(clash)[:5]}")
+    first_wire = patched.index("\n  wire ") + 1
+    patched = patched[:first_wire] + "".join(f"  wire {net};\n" for net in sorted(new_nets.values())) \
+        + patched[first_wire:]
+    open(patched_path, "w").write(patched)
+    print(f"ramp_netlist_eco: {len(added)} cells added and {len(changed)} reconnected in the patched netlist, "
+          f"{len(new_nets)} new nets")

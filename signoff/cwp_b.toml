@@ -6,10 +6,11 @@ include = "signoff/cwp.limits.toml"
 design  = "build/revb/design_b.json"
 patience = 4
 
-# Revision B's synthesis (make revb-synth) and its ECO layout on revision
-# A's final database (make revb-gds), both in build/cwp_b
+# Revision B's synthesised netlist, revision A's with the ECO made in it
+# (make revb-synth-eco), and its ECO layout on revision A's final database
+# (make revb-gds), both in build/cwp_b
 [files]
-synth = "build/cwp_b/results/asap7/cwp/base/1_2_yosys.v"
+synth = "build/cwp_b/results/asap7/cwp/base/1_2_yosys_eco.v"
 odb   = "build/cwp_b/results/asap7/cwp/base/6_final.odb"
 gds   = "build/cwp_b/results/asap7/cwp/base/6_final.gds"
 
