@@ -263,17 +263,28 @@ revb-cone-equiv-bad: revb-cone-equiv
 # modes, and the own checks on revision B's final database. The decision stage has used its
 # slack for the ramp, so its check asks only that the stage meets timing.
 REVB_OWN_CHECKS = own-scan-sim own-placed own-mark-slack own-clock-tree
-REVB_SIGNOFF_STEPS = revb-test revb-synth revb-synth-eco revb-gds revb-equiv revb-cone-equiv-bad
+REVB_PREP_STEPS    = revb-test revb-synth revb-synth-eco
+REVB_SIGNOFF_STEPS = revb-gds revb-equiv revb-cone-equiv-bad
 
-.PHONY: signoff-b signoff-b-build signoff-b-check
+.PHONY: signoff-b signoff-b-prep signoff-b-build signoff-b-check
 signoff-b:
 	status=0; \
+	$(MAKE) --no-print-directory signoff-b-prep || status=1; \
 	$(MAKE) --no-print-directory signoff-b-build || status=1; \
 	$(MAKE) --no-print-directory signoff-b-check || status=1; \
 	exit $$status
 
-# The steps that build revision B; make signoff runs them beside revision
-# A's sign-off, since they need only revision A's final database
+# Revision B's bench and syntheses, which need little memory: make signoff
+# runs them beside revision A's sign-off
+signoff-b-prep:
+	status=0; \
+	for step in $(REVB_PREP_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff-b: $$step FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# The layout ECO to the GDS and the proofs: make signoff runs them after
+# revision A's sign-off and own checks, alone
 signoff-b-build:
 	status=0; \
 	for step in $(REVB_SIGNOFF_STEPS); do \

@@ -313,20 +313,25 @@ views-one: $(CWP_VIEWS_ODB) $(CWP_VIEWS_GDS) flow/scripts/views.tcl flow/cwp_vie
 # ---------------------------------------------------------------
 # Every group of sign-off in both modes on the final database and GDS,
 # then the project's own checks, then revision B (eco.mk). Revision B's
-# bench, synthesis, layout ECO and proof (signoff-b-build) run beside
-# revision A's sign-off and own checks, with their log in
-# build/signoff_b_build.log; its sign-off and own checks (signoff-b-check)
-# follow. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv.
+# bench and syntheses (signoff-b-prep) run beside revision A's sign-off and
+# own checks, with their log in build/signoff_b_prep.log; its layout ECO
+# and proofs (signoff-b-build, log build/signoff_b_build.log) follow them,
+# since the ECO's first repair round needs about 25 GB: beside revision
+# A's sign-off it was killed for memory in run 20 (and in run 19, with a
+# release run started by hand beside both). Revision B's sign-off and own
+# checks (signoff-b-check) come last. SIGNOFF_ARGS=--record writes the
+# run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: test check-floorplan-bad $(CWP_STAMPS)/place.checked $(CWP_RESULTS)/6_final.gds
 	status=0; \
-	$(MAKE) --no-print-directory signoff-b-build > build/signoff_b_build.log 2>&1 & build_b=$$!; \
+	$(MAKE) --no-print-directory signoff-b-prep > build/signoff_b_prep.log 2>&1 & prep_b=$$!; \
 	signoff run signoff/cwp.toml --out build/signoff/cwp -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_cwp.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	wait $$build_b || { echo "signoff: revision B's build failed (build/signoff_b_build.log)"; status=1; }; \
-	grep -E '^(signoff-b|revb):' build/signoff_b_build.log; \
+	wait $$prep_b || { echo "signoff: revision B's bench or syntheses failed (build/signoff_b_prep.log)"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-b-build > build/signoff_b_build.log 2>&1 \
+	  || { echo "signoff: revision B's build failed (build/signoff_b_build.log)"; status=1; }; \
+	grep -hE '^(signoff-b|revb):' build/signoff_b_prep.log build/signoff_b_build.log; \
 	$(MAKE) --no-print-directory signoff-b-check || status=1; \
 	exit $$status
