@@ -226,12 +226,14 @@ revb-equiv-bad: $(REVB_CUT) eco/ramp_equiv.py
 	flow/scripts/expect_failure.sh "RAMP EQUIV FAIL" \
 	  $(REVB_EQUIV) --cut $(REVB_RESULTS)/$(REVB_CUT_STAGE)_cut_bad.v --out $(REVB_WORK)/equiv/$(REVB_CUT_STAGE)_bad
 
-# The next states of the registers that sign-off's equiv leaves undecided
-# between revision B's final netlist and its resynthesis (the CRC registers
-# of u_pack.u_return, whose XOR trees the two syntheses build differently;
-# its proof stops at 50,000 conflicts), proven by eco/cone_equiv.py with no
-# conflict limit. The bad case turns the gate netlist's first XNOR2 of the
-# cut into an XOR2.
+# The next states of the CRC registers of u_pack.u_return, proven by
+# eco/cone_equiv.py with no conflict limit between revision B's final
+# netlist and its own resynthesis, whose XOR trees differ. Sign-off's
+# equiv, against that resynthesis, left them undecided at 50,000 conflicts
+# in runs 16 and 19, and this proof stood in; sign-off now compares with
+# the patched netlist of revision A (revb-synth-eco), and this proof stays
+# as a second one against revision B's own synthesis. The bad case turns
+# the gate netlist's first XNOR2 of the cut into an XOR2.
 REVB_CONE_REGISTERS ?= u_pack.u_return.c1_data_crc u_pack.u_return.c3_fcs
 REVB_CONE_LIBS    = $(REVB_CELL_LIBS) \
                     $(foreach vt,LVT RVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
