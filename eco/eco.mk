@@ -140,9 +140,20 @@ revb-eco: $(REVB_RESULTS)/5_2_ramp.odb
 revb-layout: $(REVB_RESULTS)/6_final.odb
 revb-gds: $(REVB_RESULTS)/6_final.gds
 
-# Revision A's database is never rebuilt from here: it is frozen
-$(REVB_RESULTS)/5_2_ramp.odb: $(REVB_ECO)/ramp_cones.v eco/ramp_eco.tcl flow/scripts/scan_trace.tcl flow/scripts/padding.tcl \
-                             flow/scripts/route_touched.tcl flow/scripts/route_touched_run.tcl flow/scripts/def_patches.py
+# Revision A's database is never rebuilt from here: it is frozen. Its
+# content is a stage input all the same (a stamp of its hash), so that a
+# revision A rebuilt with a different result starts revision B's ECO again;
+# by date alone, run 20 (resumed in run 19's build folder) reused the ECO
+# made on run 19's database, which was byte for byte run 20's.
+REVB_BASE_STAMP = $(REVB_WORK)/stamps/base.sha
+$(REVB_BASE_STAMP): cwp-force
+	@mkdir -p $(@D)
+	@$(CWP_STAMP) $@ '' $(REVB_BASE)/6_final.odb $(REVB_BASE)/6_final.sdc \
+	  || { echo "revb: no final database of revision A in $(REVB_BASE)" >&2; exit 1; }
+
+$(REVB_RESULTS)/5_2_ramp.odb: $(REVB_BASE_STAMP) $(REVB_ECO)/ramp_cones.v eco/ramp_eco.tcl flow/scripts/scan_trace.tcl \
+                             flow/scripts/padding.tcl flow/scripts/route_touched.tcl flow/scripts/route_touched_run.tcl \
+                             flow/scripts/def_patches.py
 	@for file in $(REVB_BASE)/6_final.odb $(REVB_BASE)/6_final.sdc; do \
 	  [ -f $$file ] || { echo "revb: no $$file of revision A" >&2; exit 1; }; \
 	done
