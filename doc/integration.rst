@@ -388,10 +388,15 @@ own, and the constraints of each mode afterwards with both corners' SPEF.
 
 Release 1.0 (commit 8e5083c, run 16): revision A's layout passes sign-off
 (SIGNOFF PASS, also with ``--release``), and its views are the ones to
-integrate. Run 19 (commit 0c3c12b, from an empty build folder) rebuilt
-revision A with the same sign-off verdict and figures within 0.02 ps of
-setup. Revision B's layout does not yet pass: in run 19 its setup (+23.6
-ps) and routing pass, but one pin's slew at SS is 0.3274 ns against 0.32
-ns, and sign-off's equiv leaves 8 CRC registers undecided (README, Open
-items). Its views, built from run 19's revision B database, serve
-integration trials only.
+integrate. Runs 19 (commit 0c3c12b, from an empty build folder) and 20
+(commit 84d1b88) rebuilt revision A with the same sign-off verdict and
+figures, run 20's final database byte for byte run 19's. Revision B's
+layout passes sign-off since run 20b (commit ed10a59, on run 20's layout:
+SIGNOFF PASS, setup +24.2 ps, 135 of 400 ECO cells), compared with the
+netlist it is made from, revision A's synthesised netlist with the ECO made
+in it. Its views, built from run 20's revision B database, are the ones
+to integrate for revision B; no release is tagged on them yet, since no
+single ``make signoff`` from an empty build folder has given that pass
+(README, Open items). Both revisions miss the specification's core_clk
+insertion-delay budget (548.1 and 553.4 ps against 390 ps), which the
+timing views include.

@@ -33,6 +33,8 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    18   make signoff, stopped     detail route  lost      lost      lost       lost      n/a    lost     n/a         57283f8
    19   one make signoff, rev A   sign-off      +31.08    0         +6.20      0         0      120,740  17,195      57283f8
    19B  revision B, ECO rounds    sign-off      +23.60    0         +6.20      n/a       0      n/a      17,205      57283f8
+   20   make signoff, resumed     sign-off      +31.08    0         +6.20      0         0      120,740  17,195      57283f8
+   20B  revision B, slew, ref.    sign-off      +24.23    0         +6.20      n/a       0      n/a      17,206      57283f8
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -88,9 +90,19 @@ empty build folder; its revision A figures are sign-off's, its DRC count
 the router's, and its cells those at global route. 19B is revision B in the
 same run: its slack and area are sign-off's, and its DRC count the
 router's own on the touched nets (sign-off's routing passed; its drc ran
-on the GDS afterwards, runs/19_both_revisions.rst). Cells count
-taps and exclude fill. The commit column names the RTL.
+on the GDS afterwards, runs/19_both_revisions.rst). Run 20 is the same
+command on commit 84d1b88, resumed in run 19's build folder: its stages
+up to detailed routing, and their figures (overflow, DRC count, cells),
+are run 19's, and its ECO step, final stage and sign-off ran again, with
+a final database byte for byte run 19's. 20B is revision B in the same
+run: its ECO step's five rounds, with slew counted, on run 19's layout
+ECO; its slack and area are sign-off's in run 20b (``make
+signoff-b-check`` on commit ed10a59 on the same layout, SIGNOFF PASS),
+equal to run 20's own sign-off of it, and its DRC count the router's own
+on the touched nets (runs/20_slew_and_reference.rst). Cells count taps
+and exclude fill. The commit column names the RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
 (``make signoff SIGNOFF_ARGS=--record``) writes the figures of a full
-sign-off run to it. The current file is run 16's, for both revisions.
+sign-off run to it. In the current file revision A's rows are runs 19 and
+20's (the same figures), revision B's run 20b's.

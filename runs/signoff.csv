@@ -20,17 +20,17 @@ cwp_b,bench_cycles,40330
 cwp_b,bench_decision_loop_cycles,7
 cwp_b,bench_packer_gbps,57.51
 cwp_b,bench_phy_read_cycles,5
-cwp_b,cell_area_um2,17205.5
+cwp_b,cell_area_um2,17206.2
 cwp_b,core_area_um2,53543
 cwp_b,die_area_um2,54252.2
-cwp_b,eco_cells_touched,130
+cwp_b,eco_cells_touched,135
 cwp_b,excepted_endpoints,326
 cwp_b,exceptions,14
 cwp_b,hold_slack_ns,0.006196
 cwp_b,max_delays_ns,1.111
 cwp_b,period_ns,1.111
-cwp_b,power_mw,124.365
-cwp_b,setup_slack_ns,0.023597
-cwp_b,synth_cells,104631
+cwp_b,power_mw,124.367
+cwp_b,setup_slack_ns,0.024232
+cwp_b,synth_cells,104584
 cwp_b,timed_endpoints,87562
-cwp_b,wire_length_um,997004
+cwp_b,wire_length_um,997042
