@@ -235,3 +235,44 @@ Both revisions pass the release bars, with their figures within 2% of
 runs/signoff.csv. No release is tagged on them: the pass rests on a
 resumed run and a sign-off run again, not on one ``make signoff`` from an
 empty build folder.
+
+Run 21: one make signoff on the result
+======================================
+
+``make signoff CWP_THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` on
+commit 896c26f, resumed in the same build folder, 19:54 to 20:52 (58 min
+24 s). It is the first whole make signoff with revision B's layout ECO
+after revision A's sign-off (de046b1) and with revision A's final database
+as an input of revision B's ECO (48b1af0). The stamp of that input did not
+exist yet, and writing it would have started revision B's ECO again on an
+unchanged database, so it was written by hand before the run with
+stamp.sh on revision A's final database, dated before run 19's ECO
+database (``cmp`` and ``sha256sum`` showed run 19's copy and run 20's
+database to be the same bytes, and the two SDC files the same). make
+then kept the stamp, and no stage of either revision ran again; every
+flow stage came from runs 19 and 20.
+
+Revision A's sign-off ran beside revision B's bench and syntheses
+(``build/signoff_b_prep.log``) and ended at 20:17 (1,343 s): ``SIGNOFF
+PASS cwp: 28 passed``, the figures of runs 19 and 20; its own checks failed
+only on core_clk insertion delay (548.1 ps). Revision B's proofs then ran
+alone (``build/signoff_b_build.log``: RAMP EQUIV PASS, CONE EQUIV PASS, its
+bad case failing), and its sign-off (1,421 s)::
+
+   PASS  drc          3 of 3 items passed, 1421 s
+   figures: ... synth_cells=1.0458e+05 ... cell_area_um2=17206 wire_length_um=9.9704e+05
+            power_mw=124.37 period_ns=1.111 setup_slack_ns=0.024232 hold_slack_ns=0.006196 ...
+   SIGNOFF PASS cwp_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its own checks repeat run 20b's (clock tree: core_clk insertion delay
+553.4 ps, skew 98.0 ps; the rest pass). make's status is 2, from the
+insertion-delay check of each revision. runs/signoff.csv was rewritten with
+the same figures. Peak memory stayed far below run 20's, since no ECO
+route ran.
+
+One make signoff has now given SIGNOFF PASS for both revisions, but in a
+build folder kept from earlier runs, with one stamp written by hand. A
+release rests on one make signoff from an empty build folder on this
+commit, which has not been run: it rebuilds revision A (about 2 h 35 min
+to its GDS in run 19) and revision B's ECO (about 1 h 45 min of rounds
+and GDS in run 20).

@@ -35,6 +35,8 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    19B  revision B, ECO rounds    sign-off      +23.60    0         +6.20      n/a       0      n/a      17,205      57283f8
    20   make signoff, resumed     sign-off      +31.08    0         +6.20      0         0      120,740  17,195      57283f8
    20B  revision B, slew, ref.    sign-off      +24.23    0         +6.20      n/a       0      n/a      17,206      57283f8
+   21   make signoff, both        sign-off      +31.08    0         +6.20      0         0      120,740  17,195      57283f8
+   21B  revision B                sign-off      +24.23    0         +6.20      n/a       0      n/a      17,206      57283f8
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -99,10 +101,13 @@ run: its ECO step's five rounds, with slew counted, on run 19's layout
 ECO; its slack and area are sign-off's in run 20b (``make
 signoff-b-check`` on commit ed10a59 on the same layout, SIGNOFF PASS),
 equal to run 20's own sign-off of it, and its DRC count the router's own
-on the touched nets (runs/20_slew_and_reference.rst). Cells count taps
+on the touched nets (runs/20_slew_and_reference.rst). Run 21 and 21B are
+``make signoff`` on commit 896c26f in the same build folder, with one
+stamp written by hand (that record): no flow stage ran, and both
+sign-offs passed with run 20's and 20b's figures. Cells count taps
 and exclude fill. The commit column names the RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
 (``make signoff SIGNOFF_ARGS=--record``) writes the figures of a full
-sign-off run to it. In the current file revision A's rows are runs 19 and
-20's (the same figures), revision B's run 20b's.
+sign-off run to it. The current file is run 21's; its figures equal runs
+19 and 20's for revision A and run 20b's for revision B.
