@@ -88,7 +88,7 @@
 @@ -20,7 +20,7 @@
        "bank_conflict": return 49000.0;
        "sweep":         return 140000.0;
-       "split":         return 51000.0;
+       "split":         return 62000.0;
 -      "marking":       return 55000.0;
 +      "marking":       return 110000.0;
        "drop_order":    return 45000.0;
@@ -102,7 +102,7 @@
      gen_enq_back  = 50;
      gen_short_pct = 3;
      pb_lat_lo   = 10;
-@@ -346,6 +347,7 @@
+@@ -360,6 +361,7 @@
      csr_write_ok(A_COUPLING, 32'h18);
      csr_write_ok(A_SWEEP_GAP, 32'h40);
      csr_write_ok(A_PI_GAIN, 32'h0403);
@@ -110,7 +110,7 @@
      for (int c = 0; c < CHANNELS; c++) begin
        for (int f = 0; f < 4; f++) bind_asf(asf_of(c, f), (f + c) % PROFILES);
      end
-@@ -365,6 +367,11 @@
+@@ -379,6 +381,11 @@
      if (data != 32'h1800 && data != 32'h1234) fail($sformatf("PI_TARGET 0x%08h after an interrupted write", data));
      shadow[A_PI_TARGET] = data;
      check_config("after cfg reset during a write");
@@ -122,7 +122,7 @@
      wait_cycles(800);
  
      // Read held with its acknowledge high
-@@ -423,7 +430,7 @@
+@@ -437,7 +444,7 @@
      end
  
      // Read-write registers keep only their fields
@@ -131,7 +131,7 @@
      foreach (rw[i]) begin
        csr_write_ok(rw[i], 32'hFFFF_FFFF);
        csr_expect(rw[i], reg_write_mask(rw[i]), "all-ones write");
-@@ -445,7 +452,7 @@
+@@ -459,7 +466,7 @@
      lfsr_base = 32'h1357_9BDF;
  
      // Read-only registers ignore writes
@@ -140,7 +140,7 @@
             A_LOOP_MAX, A_QSTATE_LO, A_QSTATE_HI};
      foreach (rw[i]) begin
        csr_access(1, rw[i], 32'hFFFF_FFFF, data, err);
-@@ -481,12 +488,14 @@
+@@ -495,12 +502,14 @@
      csr_expect(A_CTRL, 32'h1, "CTRL after a write of zero while enabled");
  
      // Drops and payload returns with none outstanding, enough for both
@@ -161,7 +161,7 @@
      for (int c = 0; c < CHANNELS; c++) begin
        for (int f = 9; f < 13; f++) supply_sized(queue_of(asf_of(c, f), 1), 40, 64, 2060);
      end
-@@ -496,10 +505,11 @@
+@@ -510,10 +519,11 @@
      wait_cycles(4);
      csr_expect(A_STRAY, 32'(sb_stray), "STRAY_RETURNS after payload returns with none outstanding");
      if (sb_drops < 65536) fail($sformatf("bench: only %0d drops", sb_drops));
@@ -177,7 +177,7 @@
  
      // Traffic with the bindings above
      gen_short_pct = 4;
-@@ -949,7 +959,6 @@
+@@ -1028,7 +1038,6 @@
      csr_write_ok(A_PI_TARGET, 32'(cfg.target));
      csr_write_ok(A_PI_GAIN, {16'h0, cfg.beta, cfg.alpha});
      csr_write_ok(A_COUPLING, 32'(cfg.coupling));
@@ -185,7 +185,7 @@
      bind_asf(a1, 1);
      bind_asf(a2, 1);
      bind_asf(bq, 1);
-@@ -1039,16 +1048,108 @@
+@@ -1118,16 +1127,108 @@
      wait_idle(20000, what);
    endtask
  
@@ -296,7 +296,7 @@
      loop_single = 1;
      gen_cap_pct = 70;
      pb_lat_lo = 1;
-@@ -1059,23 +1160,86 @@
+@@ -1138,23 +1239,86 @@
      end
      gen_len_list[queue_of(a1, 0)] = '{15, 16, 20, 24, 26, 1, 3};
      decide(queue_of(a1, 0), 24, "classic queue, p_classic about one half");

@@ -301,6 +301,8 @@ module cwp
     .prof_grant          (prof_grant),
     .prof_grant_chan     (prof_grant_chan),
     .prof_grant_prof     (prof_grant_prof),
+    .pop_valid           (dl_pop_valid),
+    .pop_asf             (dl_pop_queue[9:1]),
     .pick_valid          (pick_valid),
     .pick_chan           (pick_chan),
     .pick_queue          (pick_queue),

@@ -239,9 +239,12 @@ module cwp_mark
     !(loop_sample_valid) || ((loop_sample != 4'd0) && (loop_sample <= 4'(LOOP_LIMIT)))
   );
 
+  // The history must not reach back across a reset, which clears the
+  // pick and the decision pipeline together however short it is.
   decision_follows_pick : assert property (
     @(posedge clk) disable iff (reset_q)
-    decision_valid == $past(pick_valid, 4)
+    $past(reset_q, 1) || $past(reset_q, 2) || $past(reset_q, 3) || $past(reset_q, 4)
+      || (decision_valid == $past(pick_valid, 4))
   );
 
 endmodule

@@ -39,6 +39,9 @@ module cwp_sched
   output logic [2:0]          prof_grant_chan,
   output logic [2:0]          prof_grant_prof,
 
+  input  logic                pop_valid,
+  input  logic [8:0]          pop_asf,
+
   output logic                pick_valid,
   output logic [2:0]          pick_chan,
   output logic [9:0]          pick_queue,
@@ -254,6 +257,59 @@ module cwp_sched
     bind_request_profile <= bind_profile;
   end
 
+  // Frames picked and not yet popped, per ASF. They hold the binding
+  // as cached descriptors do: a queue's pops leave in pick order only
+  // while all of its frames are in one profile's byte stream. The pop is
+  // registered once more here, so a count falls a cycle late.
+  localparam int FLIGHT_BITS = 5;
+
+  logic                             pop_seen;
+  logic [8:0]                       pop_seen_asf;
+  logic [31:0]                      pop_upper;
+  logic [15:0]                      pop_lower;
+  logic [ASFS-1:0]                  flight_add;
+  logic [ASFS-1:0]                  flight_remove;
+  logic [ASFS-1:0][FLIGHT_BITS-1:0] in_flight;
+  logic [ASFS-1:0]                  flying;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      pop_seen <= 1'b0;
+    end else begin
+      pop_seen <= pop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pop_seen_asf <= pop_asf;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      pop_upper[i] = pop_seen & (pop_seen_asf[8:4] == 5'(i));
+    end
+    for (int i = 0; i < 16; i++) begin
+      pop_lower[i] = (pop_seen_asf[3:0] == 4'(i));
+    end
+    for (int a = 0; a < ASFS; a++) begin
+      flight_add[a]    = pick_hit[2 * a] | pick_hit[2 * a + 1];
+      flight_remove[a] = pop_upper[a / 16] & pop_lower[a % 16];
+      flying[a]        = (in_flight[a] != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < ASFS; a++) begin
+      if (reset_q) begin
+        in_flight[a] <= '0;
+      end else if (flight_add[a] & ~flight_remove[a]) begin
+        in_flight[a] <= in_flight[a] + 1'b1;
+      end else if (flight_remove[a] & ~flight_add[a]) begin
+        in_flight[a] <= in_flight[a] - 1'b1;
+      end
+    end
+  end
+
   // Binding and occupancy of the requested ASF
   logic [ASFS-1:0][3:0] asf_state;
   logic                 asf_occupied;
@@ -261,7 +317,7 @@ module cwp_sched
 
   always_comb begin
     for (int a = 0; a < ASFS; a++) begin
-      asf_state[a] = {eligible_ll[a] | eligible_classic[a], binding[a]};
+      asf_state[a] = {eligible_ll[a] | eligible_classic[a] | flying[a], binding[a]};
     end
   end
 
@@ -486,6 +542,20 @@ module cwp_sched
   never_pick_empty_queue : assert property (
     @(posedge clk) disable iff (reset_q)
     !(pick_read) || (((pick_hit & ~occupied) == '0) && (pick_hit != '0))
+  );
+
+  logic [ASFS-1:0] in_flight_below_max;
+
+  always_comb begin
+    for (int a = 0; a < ASFS; a++) begin
+      in_flight_below_max[a] = (in_flight[a] != '1);
+    end
+  end
+
+  in_flight_within_range : assert property (
+    @(posedge clk) disable iff (reset_q)
+    ((flight_remove & ~flight_add & ~flying) == '0)
+      && ((flight_add & ~flight_remove & ~in_flight_below_max) == '0)
   );
 
   count_never_exceeds_two : assert property (

@@ -14,12 +14,12 @@
   function automatic real watchdog_ns();
     case (test_name)
       "workload":      return 75000.0;
-      "core_reset":    return 60000.0;
+      "core_reset":    return 66000.0;
       "cfg_reset":     return 41000.0;
       "registers":     return 300000.0;
       "bank_conflict": return 49000.0;
       "sweep":         return 140000.0;
-      "split":         return 51000.0;
+      "split":         return 62000.0;
       "marking":       return 55000.0;
       "drop_order":    return 45000.0;
       "picks":         return 60000.0;
@@ -276,6 +276,22 @@
     bind_asf(asf_of(5, 50), PROFILES - 1);
     enable_block();
     wait_cycles(2500);
+
+    // Core resets low over four rising edges in short-frame traffic, so
+    // that picks and decisions are in flight as each one acts
+    gen_short_pct = 0;
+    traffic(0, CHANNELS - 1, 8, 5, 24, 400);
+    for (int q = 0; q < QUEUES; q++) begin
+      gen_len_lo[q] = 5;
+      gen_len_hi[q] = 24;
+    end
+    for (int i = 0; i < 16; i++) begin
+      wait_cycles(rnd_range(0, 16));
+      core_reset_pulse(4);
+      clear_pass_poll(reset_release_cycle);
+      enable_block();
+    end
+    wait_cycles(500);
     drain(20000);
     final_checks();
   endtask
@@ -843,6 +859,67 @@
   // ---------------------------------------------------------------
   // split: long frames on two profiles of one channel
   // ---------------------------------------------------------------
+  // A BIND write while a frame of the ASF is picked and not popped. The
+  // frame splits at the end of a profile-0 codeword of channel 1, and a
+  // second frame of its queue would otherwise be picked into profile 1,
+  // whose codeword goes out first, and popped ahead of it.
+  task automatic rebind_in_flight(bit drop_second);
+    int          asf;
+    int          other;
+    int          q;
+    int          first;
+    bit          requested;
+    bit          err;
+    logic [31:0] data;
+    longint      t;
+    asf   = asf_of(1, 41);
+    other = asf_of(1, 42);
+    q     = queue_of(asf, drop_second);
+    bind_asf(asf, 0);
+    bind_asf(other, 1);
+    phy_mode  = PHY_RR;
+    pb_lat_lo = 100;
+    pb_lat_hi = 100;
+    if (drop_second) begin
+      csr_write_ok(A_STEP_THRESH, 32'h0);
+      mark_mode = M_KNOWN;
+    end
+
+    gen_len_list[q].push_back(2047);
+    gen_cap_list[q].push_back(1);
+    supply(q, 1);
+    first = frames.size() - 1;
+    t = cycle;
+    requested = 0;
+    while (!requested && cycle < t + 3000) begin
+      @(posedge core_clk);
+      foreach (pbq_addr[k]) if (pb_owner.exists(pbq_addr[k]) && pb_owner[pbq_addr[k]] == first) requested = 1;
+    end
+    if (!requested) fail("rebind: no payload request for the first frame");
+
+    csr_access(1, A_BIND + 10'(asf), 32'h1, data, err);
+    if (!err) begin
+      fail($sformatf("rebind: BIND write of ASF %0d accepted while frame %0d was picked and not popped", asf, first));
+      bind_shadow[asf] = 1;
+    end
+    gen_len_list[queue_of(other, 0)].push_back(1000);
+    supply(queue_of(other, 0), 1);
+    gen_len_list[q].push_back(100);
+    gen_cap_list[q].push_back(!drop_second);
+    supply(q, 1);
+    wait_idle(20000, "rebind");
+
+    // Nothing of the ASF is left in flight
+    bind_asf(asf, 1);
+    bind_asf(asf, 0);
+    if (drop_second) begin
+      csr_write_ok(A_STEP_THRESH, reg_reset(A_STEP_THRESH));
+      mark_mode = M_NONE;
+    end
+    pb_lat_lo = 4;
+    pb_lat_hi = 40;
+  endtask
+
   task automatic t_split();
     int a;
     int b;
@@ -894,6 +971,10 @@
     supply(queue_of(b, 0), 1);
     supply(queue_of(b, 1), 1);
     wait_idle(16000, "split third phase");
+
+    // Rebinding an ASF whose frame is split, with its next frame sent and dropped
+    rebind_in_flight(0);
+    rebind_in_flight(1);
 
     // One split frame, then no more traffic
     gen_len_list[queue_of(s4, 0)] = '{2000};
