@@ -260,8 +260,10 @@ module cwp_sched
   // Frames picked and not yet popped, per ASF. They hold the binding
   // as cached descriptors do: a queue's pops leave in pick order only
   // while all of its frames are in one profile's byte stream. The pop is
-  // registered once more here, so a count falls a cycle late.
-  localparam int FLIGHT_BITS = 5;
+  // registered once more here, so a count falls a cycle late. The queue
+  // manager holds at most two unpopped descriptors a queue, so a count
+  // stays at four or below.
+  localparam int FLIGHT_BITS = 3;
 
   logic                             pop_seen;
   logic [8:0]                       pop_seen_asf;
