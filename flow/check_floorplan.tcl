@@ -41,8 +41,13 @@ odb::read_db $synth_db $::env(CWP_CHECK_SYNTH_ODB)
 set synth_block [[$synth_db getChip] getBlock]
 set synth_dbu [$synth_block getDbUnitsPerMicron]
 set synth_area 0.0
+set macro_area 0.0
 foreach inst [$synth_block getInsts] {
-    set synth_area [expr {$synth_area + [area_um2 [$inst getMaster] $synth_dbu]}]
+    set area [area_um2 [$inst getMaster] $synth_dbu]
+    set synth_area [expr {$synth_area + $area}]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set macro_area [expr {$macro_area + $area}]
+    }
 }
 
 read_db $::env(CWP_CHECK_ODB)
@@ -73,16 +78,29 @@ if {[$core xMin] < [$die xMin] || [$core yMin] < [$die yMin] || [$core xMax] > [
     fail "the core reaches outside the die"
 }
 
+# The outline is sized from the planned cell area at freeze. A later RTL
+# change moves the netlist's utilisation, which must then still leave the
+# placer its density target beside the macros.
 set core_area [expr {$core_width * $core_height}]
-set utilisation [expr {$synth_area / $core_area}]
 set target $::env(CWP_UTILISATION)
 set tolerance $::env(CWP_UTIL_TOLERANCE)
+set planned [expr {($macro_area + $::env(CWP_CELL_AREA_UM2)) / $core_area}]
+if {abs($planned - $target) > $tolerance} {
+    fail [format "the outline gives %.1f%% utilisation of the planned area, outside %.0f%% +/- %.0f points" \
+              [expr {100 * $planned}] [expr {100 * $target}] [expr {100 * $tolerance}]]
+}
+set utilisation [expr {$synth_area / $core_area}]
 if {abs($utilisation - $target) > $tolerance} {
-    fail [format "utilisation of the synthesised netlist is %.1f%%, outside %.0f%% +/- %.0f points" \
+    note [format "utilisation of the synthesised netlist is %.1f%%, outside %.0f%% +/- %.0f points of the frozen outline" \
               [expr {100 * $utilisation}] [expr {100 * $target}] [expr {100 * $tolerance}]]
 }
-puts [format "outline %.3f x %.3f um, utilisation %.1f%% (synthesised netlist and macros)" \
-          $core_width $core_height [expr {100 * $utilisation}]]
+set cell_density [expr {($synth_area - $macro_area) / ($core_area - $macro_area)}]
+if {$cell_density >= $::env(PLACE_DENSITY)} {
+    fail [format "standard cells fill %.1f%% of the core beside the macros, not below the placement density %.0f%%" \
+              [expr {100 * $cell_density}] [expr {100 * $::env(PLACE_DENSITY)}]]
+}
+puts [format "outline %.3f x %.3f um, utilisation %.1f%% planned, %.1f%% synthesised (macros included), cells %.1f%% beside the macros" \
+          $core_width $core_height [expr {100 * $planned}] [expr {100 * $utilisation}] [expr {100 * $cell_density}]]
 
 # ---------------------------------------------------------------
 # Macros: bands, pairs, orientation, halos

@@ -225,7 +225,8 @@ check-floorplan: $(CWP_RESULTS)/3_place.odb
 # The floorplan check on a bad case
 # ---------------------------------------------------------------
 # The case moves dl_valid to the east edge, and the check must then fail
-# with that finding.
+# with that finding. With a placement density below the cells' share of
+# the core beside the macros, it must fail on the density.
 CWP_BAD_ODB = $(CWP_WORK)/cases/floorplan_wrong_pin_side.odb
 
 check-floorplan-bad: $(CWP_RESULTS)/3_place.odb
@@ -235,6 +236,9 @@ check-floorplan-bad: $(CWP_RESULTS)/3_place.odb
 	flow/scripts/expect_failure.sh "FAIL: pin dl_valid is on the east edge, not the west edge" \
 	  $(CWP_RUN) RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
 	  CWP_CHECK_STAGE=placed CWP_CHECK_ODB=$(CWP_BAD_ODB)
+	flow/scripts/expect_failure.sh "not below the placement density 30%" \
+	  $(CWP_RUN) RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_dense \
+	  CWP_CHECK_STAGE=placed CWP_CHECK_ODB=$(CWP_RESULTS)/3_place.odb PLACE_DENSITY=0.30
 
 # ---------------------------------------------------------------
 # Picture of the placed design
