@@ -88,6 +88,9 @@ reason = "asynchronous register-port reset, into its two-flop synchroniser on cf
 [power]
 mode     = "func"
 workload = "test=workload"
+# The steady-state window, ahead of the drain and the BIND writes
+from_ns  = "window_from_ns"
+to_ns    = "window_to_ns"
 
 # ---------------------------------------------------------------
 # Ports without an interface budget

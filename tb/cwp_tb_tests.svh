@@ -13,7 +13,7 @@
   // About 1.6 times each run's length
   function automatic real watchdog_ns();
     case (test_name)
-      "workload":      return 75000.0;
+      "workload":      return 110000.0;
       "core_reset":    return 66000.0;
       "cfg_reset":     return 41000.0;
       "registers":     return 300000.0;
@@ -113,6 +113,8 @@
     longint      c2;
     longint      p1;
     longint      p2;
+    realtime     t1;
+    realtime     t2;
     real         gbps;
     longint      diff;
     int          window_start[CHANNELS*8];
@@ -129,13 +131,15 @@
     enable_block();
     wait_cycles(5000);
 
-    // Steady-state window
+    // Steady-state window, also the power window
     c1 = cycle;
+    t1 = $realtime;
     p1 = phy_words;
     foreach (window_start[k]) window_start[k] = parser.starts[k].size();
     csr_read(A_RING_WORDS, r1);
     wait_cycles(8000);
     c2 = cycle;
+    t2 = $realtime;
     p2 = phy_words;
     csr_read(A_RING_WORDS, r2);
 
@@ -170,10 +174,16 @@
 
     drain(40000);
     final_checks();
+
+    // Every ASF has carried frames, and none is left in flight
+    for (int a = 0; a < ASFS; a++) csr_write_ok(A_BIND + 10'(a), 32'(bind_shadow[a]));
+
     csr_read(A_LOOP_MAX, loop_max);
     $display("FIGURE packer_gbps %.2f", gbps);
     $display("FIGURE decision_loop_cycles %0d", loop_max);
     $display("FIGURE phy_read_cycles %0d", phy_lat_max);
+    $display("FIGURE window_from_ns %0d", longint'(t1));
+    $display("FIGURE window_to_ns %0d", longint'(t2));
   endtask
 
   // ---------------------------------------------------------------
