@@ -6,7 +6,7 @@ BUILD      := build
 RTL_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/icg_cell.sv
 
-.PHONY: all lint test xcheck xcheck-selftest tied signoff-ci early
+.PHONY: all lint test xcheck xcheck-selftest tied signoff-ci early packer-rates
 
 all: test
 
@@ -92,6 +92,10 @@ eco-rounds:
 	  $(ECO_ROUNDS_TEST) $(ECO_ROUNDS_TEST)/in.odb tests/cases/eco_rounds_make.sh
 
 test: lint xcheck xcheck-selftest tied def-patches eco-rounds
+
+# Ring words per cycle under the loads of the specification's rate table
+packer-rates:
+	python3 tests/rates/packer_rates.py $(BUILD)/rates | tee $(BUILD)/rates.txt
 
 # ---------------------------------------------------------------
 # Sign-off
