@@ -43,7 +43,7 @@ latency.
    ========  ==================  ============  =============  ============================================
    Clock     Pin                 Period, func  Period, shift  Ports timed on it
    ========  ==================  ============  =============  ============================================
-   core_clk  south, x = 191.196  1.111 ns      10 ns          every port but ``csr_*`` and ``scan_in[15]``
+   core_clk  south, x = 191.244  1.111 ns      10 ns          every port but ``csr_*`` and ``scan_in[15]``
    cfg_clk   north, x = 53.628   5.0 ns        10 ns          ``csr_*`` and ``scan_in[15]``
    ========  ==================  ============  =============  ============================================
 
@@ -86,7 +86,12 @@ enters.
 The flops have no asynchronous reset, so assertion and release both pass the
 synchroniser. The domain's clock must therefore run while its reset is low,
 and a reset is seen only once a rising edge of that clock has sampled it.
-Either edge of a reset may fall anywhere in the clock period. The path from
+Either edge of a reset may fall anywhere in the clock period. Each reset pin
+must stay low over at least four rising edges of its domain's clock. The
+reset takes effect on the fourth rising edge after the pin falls, and the
+ports are closed from then until the release (for a core reset, until the
+clear pass ends). Before that edge, the outputs keep their earlier values,
+which are undefined at power-up. The path from
 each reset pin to its synchroniser's first stage is bounded to 1,111 ps and
 has no hold check. After a core reset is released, the block
 clears its queue state in 256 core_clk cycles and keeps every port closed

@@ -99,7 +99,14 @@ address or resource, or states that the order is free.
    Register access and core reset or clear pass       Refused with ``csr_error``. An access forwarded before the reset is either
                                                       refused or completed.
    Register write and cfg reset                       The write takes effect or does not. The configuration keeps its values.
-   BIND write while a queue of the ASF is cached      Refused with ``csr_error``. The binding keeps its value.
+   BIND write while the ASF holds a frame             Refused with ``csr_error`` while a queue of the ASF is cached or a frame
+                                                      of the ASF is picked and not yet popped. The binding keeps its value. A
+                                                      write that meets the ASF's last pop may be refused.
+   Configuration write and a pick, decision or sweep  For STEP_THRESH, PI_TARGET, PI_GAIN, COUPLING, LL_WEIGHT and SWEEP_GAP: a
+                                                      pick, decision or sweep update that starts after the write's ``csr_ack``
+                                                      uses the new value, one that ended before ``csr_req`` rose uses the old
+                                                      value, and one in between may use either. A credit in progress keeps
+                                                      counting down, since a credit is loaded only at a classic pick.
    Write of zero to LFSR                              Refused with ``csr_error``. The state keeps its value.
    Descriptor for a full queue, or of length zero     Discarded and counted in LINK_ERRORS.
    Payload return with none outstanding               Discarded and counted in STRAY_RETURNS.

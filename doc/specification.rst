@@ -78,6 +78,12 @@ two-flop synchronizer in its own domain, and every functional flop uses a
 synchronous reset. Each unit registers its reset once more where it enters. In
 scan mode the synchronizer outputs are held inactive.
 
+Each reset pin must stay low over at least four rising edges of its domain's
+clock, which must run. The reset takes effect on the fourth rising edge after
+the pin falls, and the ports are closed from then until the release (for a
+core reset, until the clear pass ends). Before that edge, the outputs keep
+their earlier values, which are undefined at power-up.
+
 3.1 Core reset
 --------------
 
@@ -95,17 +101,21 @@ in parallel. Until the clear pass ends every port is closed:
 After the clear pass the register port accepts accesses, but traffic waits for
 software. When CTRL.ENABLE is set, the block asserts ``dl_resync`` for exactly
 one cycle, and ``dl_ready`` may rise no earlier than the fourth cycle after the
-resync cycle. Resync cancels any transfer that the queue manager was holding on
-the link, and the queue manager then restarts each queue from its oldest
-unpopped descriptor. Frames that were in the packer or in a ring at the reset
-are lost. A frame that was popped and not yet read by the PHY is not sent again,
-and a frame that was partly read and not popped is sent again in full.
+resync cycle. Only the first write of ENABLE after a core reset starts a resync.
+A later write of 1 has no effect. Resync cancels any transfer that the queue
+manager was holding on the link, and the queue manager then restarts each queue
+from its oldest unpopped descriptor. Frames that were in the packer or in a ring
+at the reset are lost. A frame that was popped and not yet read by the PHY is
+not sent again, and a frame that was partly read and not popped is sent again in
+full.
 
 No payload request is issued until CTRL.ENABLE is set, which is at least 256
 cycles after reset, longer than the payload return limit of 128 cycles
 (section 9.1). A payload return that arrives with no request outstanding is
 discarded and counted in STRAY_RETURNS. A request counts as outstanding from
-the cycle in which it is on the pins.
+the cycle in which it is on the pins. Payload words of requests issued before
+a core reset are discarded, and those that arrive after its synchronized
+release count in STRAY_RETURNS.
 
 3.2 Register-port reset
 -----------------------
@@ -119,10 +129,10 @@ arrives either takes effect or does not. Traffic is not disturbed.
 =================
 
 Head-of-queue descriptors arrive on a valid/ready link. A transfer takes place
-in each cycle in which both ``dl_valid`` and ``dl_ready`` are high. ``dl_ready`` is
-driven from a register and follows the free space of an eight-entry descriptor
-FIFO behind the pin register, so a descriptor stalled by a bank conflict never
-stops the link.
+in each cycle in which both ``dl_valid`` and ``dl_ready`` are high, and
+``dl_valid`` may fall without a transfer. ``dl_ready`` is driven from a register
+and follows the free space of an eight-entry descriptor FIFO behind the pin
+register, so a descriptor stalled by a bank conflict never stops the link.
 
 .. table:: Descriptor format (``dl_desc``, also the descriptor-cache word)
 
@@ -142,13 +152,14 @@ descriptor counts as unpopped from its transfer until its pop. A descriptor that
 arrives for a queue whose two cache slots are both occupied, or whose length is
 zero, is discarded and counted in LINK_ERRORS.
 
-Each descriptor is popped exactly once. A frame is popped when its last byte,
-CRC included, has been written to its ring, or when it is dropped. The pops of
-one queue leave in the order in which that queue's frames were picked, so a
-dropped frame is never popped ahead of an earlier frame of its queue. A pop
-carries the queue number and a drop flag, and the drop flag is low in cycles
-without a pop. There is no backpressure on pops, and at most one pop leaves in a
-cycle.
+Each descriptor is popped exactly once. A frame is popped once its last byte,
+CRC included, has entered its channel's byte stream in the packer, or when it is
+dropped. A last word that the frame shares with the next frame or with fill
+reaches the ring once those bytes complete it. The pops of one queue leave in
+the order in which that queue's frames were picked, so a dropped frame is never
+popped ahead of an earlier frame of its queue. A pop carries the queue number
+and a drop flag, and the drop flag is low in cycles without a pop. There is no
+backpressure on pops, and at most one pop leaves in a cycle.
 
 5 Descriptor cache and queue state
 ==================================
@@ -208,7 +219,8 @@ any backlog. When ``A`` is empty no codeword is opened until backlog appears.
   with LL_WEIGHT.
 
 Each pick is round-robin: the first profile of the candidate set after the
-channel's last picked profile, in cyclic order. The credit resets to zero.
+channel's last picked profile, in cyclic order. The credit and the channel's
+last picked profile reset to zero.
 
 6.3 Frame pick
 --------------
@@ -289,8 +301,10 @@ every SWEEP_GAP cycles, in ASF order 0 to 511 and round again, starting with
 ASF 0. The first update starts at once. If an update is still in progress when
 the gap expires, the next starts as soon as it ends, and several expiries
 during one update start only one. A new SWEEP_GAP applies from the next
-expiry. An update takes about 14 cycles. For ASF ``a`` with classic queue ``qc``
-and low-latency queue ``ql``:
+expiry. An update in progress when SWEEP_GAP is set to zero completes, and
+when SWEEP_GAP leaves zero the sweep resumes at once with the ASF after the
+last one updated. An update takes about 14 cycles. For ASF ``a`` with classic
+queue ``qc`` and low-latency queue ``ql``:
 
 .. code-block:: text
 
@@ -372,6 +386,29 @@ for one channel whose ring and write buffer have room for all of it, and keeps
 at most 64 payload words outstanding. Payload returns cannot be stalled, so
 every stage after the return accepts a word in every cycle.
 
+The packer writes at most one ring word a cycle (57.6 Gb/s). It keeps that
+rate only with most channels backlogged and payload returned soon after the
+request, because the 64-word window limits the rate at longer return times
+and each channel has one burst in flight at a time. The throughput target of
+54.7 Gb/s (0.95 words a cycle) holds with eight channels backlogged and
+payload returned within 24 cycles. The table below gives the rate under other
+loads, with the PHY reading every backlogged ring in turn (run 23). Every
+rate in it is above the channels' drain of about 15 Gb/s.
+
+.. table:: Ring words written per cycle
+
+   ===================  =======================  ==============  ==================
+   Backlogged channels  Payload return (cycles)  Frames (bytes)  Ring words a cycle
+   ===================  =======================  ==============  ==================
+   8                    8 to 24                  64              1.00
+   8                    8 to 24                  64 to 1,500     0.996
+   8                    50 to 56                 64              0.852
+   8                    120 to 128               64              0.464
+   4                    8 to 24                  64              0.771
+   2                    8 to 24                  64              0.398
+   1                    8 to 24                  64              0.207
+   ===================  =======================  ==============  ==================
+
 10 Rings and PHY read port
 ==========================
 
@@ -386,7 +423,8 @@ readable word, ``phy_rd_valid`` is high with the next word of the oldest readabl
 codeword in ``phy_rd_data``. On the first word of a codeword ``phy_rd_first`` is
 high and ``phy_rd_profile`` and ``phy_rd_ffp`` carry the codeword's profile and
 first-frame pointer, and they are zero on other words. When the channel has no
-readable word, ``phy_rd_valid`` is low and the other outputs are zero.
+readable word, and in a cycle that answers no request, ``phy_rd_valid`` is
+low and the other outputs are zero.
 
 The PHY reads any one ring at most every other cycle. A request for the same
 channel as the request of the cycle before, whether that one was served or not,
@@ -425,7 +463,7 @@ unused bits read as zero, and the counters wrap.
    Address        Name             Access  Reset         Meaning
    =============  ===============  ======  ============  ===========================================
    0x000          ID               RO      0x435700A1    block and revision
-   0x001          CTRL             RW      0x00000000    bit 0 ENABLE, set only (a write of 0 is ignored)
+   0x001          CTRL             RW      0x00000000    bit 0 ENABLE, set only (0 ignored, a second 1 has no effect)
    0x002          STATUS           RO      0x00000000    bit 0 clear pass done, bit 1 enabled
    0x003          LFSR             RW      0x6A09E667    read: state; write: seed, zero refused
    0x004          STEP_THRESH      RW      0x00000280    [15:0] low-latency step threshold (1 ms)
@@ -434,7 +472,7 @@ unused bits read as zero, and the counters wrap.
    0x007          COUPLING         RW      0x00000020    [7:0] coupling factor in sixteenths (2.0)
    0x008          LL_WEIGHT        RW      0x00000008    [7:0] low-latency picks per classic pick
    0x009          SWEEP_GAP        RW      0x00000400    [15:0] cycles between ASF updates, 0 stops
-   0x00A          (reserved)       RO      0x00000000    reserved for revision B, writes ignored
+   0x00A          (reserved)       RZ/WI   0x00000000    reserved for revision B, reads zero
    0x010          MARKS            RO      0x00000000    frames marked
    0x011          DROPS            RO      0x00000000    frames dropped
    0x012          STRAY_RETURNS    RO      0x00000000    payload words discarded with none outstanding
@@ -448,9 +486,14 @@ unused bits read as zero, and the counters wrap.
    =============  ===============  ======  ============  ===========================================
 
 A BIND write is refused when either queue of the ASF has a cached descriptor
-(a count that is not zero), or when the written 32-bit value is not below
-PROFILES. Descriptors still in the link FIFO do not count. Registers in the
-core_clk domain are cleared by a core reset only.
+(a count that is not zero), when a frame of the ASF has been picked and not
+yet popped, or when the written 32-bit value is not below PROFILES.
+Descriptors still in the link FIFO do not count. A frame can split at a
+codeword boundary at any time after its pick, and the rule keeps every frame
+of a queue in one profile's byte stream, so that its pops leave in pick
+order. A write that meets the ASF's last pop may be refused. Registers in
+the core_clk domain are cleared by a core reset only. The access RZ/WI
+(register 0x00A) reads zero and accepts writes without effect.
 
 12 Floorplan
 ============
@@ -531,7 +574,7 @@ register leaves (section 14.3).
    core_clk  port on M5, south edge, x = 191   about 20,740 flops (half of them behind 686
              um, between the descriptor and    clock gates), 16 spare flops and 20 SRAMs
              ring pairs
-   cfg_clk   port on M5, north edge, x = 54    88 flops, 76 of them behind 3 clock gates
+   cfg_clk   port on M5, north edge, x = 54    88 flops, 76 of them behind 2 clock gates
              um
    ========  ================================  =================================================
 
