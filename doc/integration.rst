@@ -146,9 +146,9 @@ views include the position of every pin in the same order (section 9).
 
 The groups below are given with the centre of their first and last pin
 along the edge. West and east pins reach 0.120 um into the die from the edge,
-and north and south pins likewise. The positions are those of run 16's
-final database (build/views/a/cwp_pins.tsv), which revision B keeps; they
-follow from the frozen outline, and some lie up to 0.048 um from run 11's.
+and north and south pins likewise. The positions are those of run 22's
+revision A database (build/views/a/cwp_pins.tsv), equal to run 16's, and
+revision B keeps them. They follow from the frozen outline.
 
 .. table:: Pin order and positions
 
@@ -301,9 +301,9 @@ The SRAM has a typical view only, and it is used at both corners. Paths into
 and out of the SRAMs are therefore estimates at the slow and fast corners,
 covered by the 10% derate in the block's own timing. Since every port is
 registered at the pin, no arc of the Liberty views passes through an SRAM,
-and the estimate concerns the block's internal slack. On run 16's extracted
-layout of revision A, sign-off measured +31.1 ps of setup slack at the slow
-corner and +6.2 ps of hold slack at the fast corner, in both modes.
+and the estimate concerns the block's internal slack. On run 22's extracted
+layout of revision A, sign-off measured +20.4 ps of setup slack at the slow
+corner and +4.1 ps of hold slack at the fast corner, in both modes.
 
 The shift mode has no Liberty view. Shift timing at the top uses the netlist,
 the SPEF and the shift-mode constraints. The constraint files name an
@@ -340,8 +340,8 @@ The differences are listed below.
    Views                  ``build/views/a``                         ``build/views/b``
    =====================  ========================================  =================================================
 
-The decision stage's slack is 34.2% of the core_clk period at the slow corner
-in run 16, against the 30% that the specification asks of revision A.
+The decision stage's slack is 36.5% of the core_clk period at the slow corner
+in run 22, against the 30% that the specification asks of revision A.
 
 9 Views and rebuild
 ===================
@@ -391,17 +391,14 @@ own, and the constraints of each mode afterwards with both corners' SPEF.
                                                                           revision B's ECO, sign-off and own checks
    =====================================================================  ================================================
 
-Release 1.0 (commit 8e5083c, run 16): revision A's layout passes sign-off
-(SIGNOFF PASS, also with ``--release``), and its views are the ones to
-integrate. Runs 19 (commit 0c3c12b, from an empty build folder) and 20
-(commit 84d1b88) rebuilt revision A with the same sign-off verdict and
-figures, run 20's final database byte for byte run 19's. Revision B's
-layout passes sign-off since run 20b (commit ed10a59, on run 20's layout:
-SIGNOFF PASS, setup +24.2 ps, 135 of 400 ECO cells), compared with the
-netlist it is made from, revision A's synthesised netlist with the ECO made
-in it. Its views, built from run 20's revision B database, are the ones
-to integrate for revision B; no release is tagged on them yet, since no
-single ``make signoff`` from an empty build folder has given that pass
-(README, Open items). Both revisions miss the specification's core_clk
-insertion-delay budget (548.1 and 553.4 ps against 390 ps), which the
-timing views include.
+Revision A's layout of the current RTL, with the BIND rule of the
+specification's section 11.2, is run 22's (commit 3415d5f's RTL): it passes
+sign-off (SIGNOFF PASS, setup +20.4 ps, hold +4.1 ps), and its views,
+built from run 22's database, are the ones to integrate. It misses the
+specification's core_clk skew and insertion-delay budgets (120.5 ps against
+100 ps, 590.1 ps against 390 ps), which the timing views include. Revision
+B has not yet been laid out on the current RTL. Its last layout (run 20,
+signed off in run 20b) and its views are of the RTL before that rule, and
+must not be integrated with revision A's current views. Release 1.0 (commit
+8e5083c) is of the RTL before the rule, and no release is tagged on the
+current one.

@@ -571,7 +571,7 @@ register leaves (section 14.3).
    ========  ================================  =================================================
    Clock     Root                              Sinks
    ========  ================================  =================================================
-   core_clk  port on M5, south edge, x = 191   about 20,740 flops (half of them behind 686
+   core_clk  port on M5, south edge, x = 191   22,272 flops (10,365 of them behind 686
              um, between the descriptor and    clock gates), 16 spare flops and 20 SRAMs
              ring pairs
    cfg_clk   port on M5, north edge, x = 54    88 flops, 76 of them behind 2 clock gates
@@ -683,7 +683,7 @@ clock arrival, or when a clock has no budget.
 =======
 
 Every functional flop is a scan flop, stitched into 16 chains balanced within
-one flop (1,301 or 1,302 flops each). Chain 15 starts with the cfg_clk flops and
+one flop (1,397 or 1,398 flops each). Chain 15 starts with the cfg_clk flops and
 continues through a lockup latch into core_clk flops. Each chain holds one of
 the 16 spare flops of Revision B, neither first nor last and among core_clk
 flops. The spare flops are scan flops with D tied low. The clock gates take

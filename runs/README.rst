@@ -37,6 +37,8 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    20B  revision B, slew, ref.    sign-off      +24.23    0         +6.20      n/a       0      n/a      17,206      57283f8
    21   make signoff, both        sign-off      +31.08    0         +6.20      0         0      120,740  17,195      57283f8
    21B  revision B                sign-off      +24.23    0         +6.20      n/a       0      n/a      17,206      57283f8
+   22   BIND mend, rev A          sign-off      +20.44    0         +4.07      0         0      127,028  18,918      3415d5f
+   23   packer rates, bench       bench         n/a       n/a       n/a        n/a       n/a    n/a      n/a         3415d5f
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -104,10 +106,17 @@ equal to run 20's own sign-off of it, and its DRC count the router's own
 on the touched nets (runs/20_slew_and_reference.rst). Run 21 and 21B are
 ``make signoff`` on commit 896c26f in the same build folder, with one
 stamp written by hand (that record): no flow stage ran, and both
-sign-offs passed with run 20's and 20b's figures. Cells count taps
-and exclude fill. The commit column names the RTL.
+sign-offs passed with run 20's and 20b's figures. Run 22 is ``make
+signoff CWP_THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` from an
+empty build folder on the mended RTL (commit 3415d5f), stopped by its
+placement check and taken on in the same folder on commit f8b1983
+(runs/22_bind_in_flight.rst). Its figures are sign-off's, its DRC count
+the router's, and its cells sign-off's placed count; revision B's steps
+had not finished when the session ended. Run 23 ran the workload test
+under other loads (runs/23_packer_rates.rst). Cells count taps and
+exclude fill. The commit column names the RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
 (``make signoff SIGNOFF_ARGS=--record``) writes the figures of a full
-sign-off run to it. The current file is run 21's; its figures equal runs
-19 and 20's for revision A and run 20b's for revision B.
+sign-off run to it. Its revision A rows are run 22's, and its revision B
+rows run 21's, equal to run 20b's on the RTL before the mend.
