@@ -1,21 +1,23 @@
 name,figure,value
-cwp,bench_cycles,40280
+cwp,bench_cycles,67906
 cwp,bench_decision_loop_cycles,7
 cwp,bench_packer_gbps,57.51
 cwp,bench_phy_read_cycles,5
-cwp,cell_area_um2,17195
+cwp,bench_window_from_ns,9846
+cwp,bench_window_to_ns,18792
+cwp,cell_area_um2,18918.1
 cwp,core_area_um2,53543
 cwp,die_area_um2,54252.2
 cwp,excepted_endpoints,326
 cwp,exceptions,14
-cwp,hold_slack_ns,0.006196
+cwp,hold_slack_ns,0.004069
 cwp,max_delays_ns,1.111
 cwp,period_ns,1.111
-cwp,power_mw,124.364
-cwp,setup_slack_ns,0.031082
-cwp,synth_cells,104422
-cwp,timed_endpoints,87546
-cwp,wire_length_um,990586
+cwp,power_mw,129.646
+cwp,setup_slack_ns,0.020444
+cwp,synth_cells,115761
+cwp,timed_endpoints,93730
+cwp,wire_length_um,1.06344e+06
 cwp_b,bench_cycles,40330
 cwp_b,bench_decision_loop_cycles,7
 cwp_b,bench_packer_gbps,57.51
