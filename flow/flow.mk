@@ -157,11 +157,11 @@ $(CWP_RESULTS)/4_cts.odb: $(CWP_STAMPS)/cts.sha
 $(CWP_RESULTS)/5_1_grt.odb: $(CWP_STAMPS)/grt.sha
 	$(CWP_ORFS_LATE) do-5_1_grt
 
-# Detailed routing runs on more threads than the other stages, pinned so
-# that it repeats exactly. At 14 threads it peaked at 46.6 GB of the
-# machine's 47 (run 04), about 4.3 GB of database and 3 GB a thread, so it
-# runs on 12.
-CWP_ROUTE_THREADS ?= 12
+# Detailed routing runs on its own thread count, pinned so that it repeats
+# exactly. At 14 threads it peaked at 46.6 GB of the machine's 47 (run 04),
+# and at 12, after the BIND mend, at 48.2 GB of 48.3 (run 22), so it runs
+# on 10.
+CWP_ROUTE_THREADS ?= 10
 
 $(CWP_RESULTS)/5_2_route_pre_eco.odb: $(CWP_STAMPS)/drt.sha
 	$(CWP_ORFS_LATE) NUM_CORES=$(CWP_ROUTE_THREADS) do-5_2_route
