@@ -341,7 +341,9 @@ The differences are listed below.
    =====================  ========================================  =================================================
 
 The decision stage's slack is 36.5% of the core_clk period at the slow corner
-in run 22, against the 30% that the specification asks of revision A.
+in run 22, against the 30% that the specification asks of revision A. In
+revision B the ramp uses it, and the stage meets timing with +9.3 ps (run
+24).
 
 9 Views and rebuild
 ===================
@@ -391,14 +393,13 @@ own, and the constraints of each mode afterwards with both corners' SPEF.
                                                                           revision B's ECO, sign-off and own checks
    =====================================================================  ================================================
 
-Revision A's layout of the current RTL, with the BIND rule of the
-specification's section 11.2, is run 22's (commit 3415d5f's RTL): it passes
-sign-off (SIGNOFF PASS, setup +20.4 ps, hold +4.1 ps), and its views,
-built from run 22's database, are the ones to integrate. It misses the
-specification's core_clk skew and insertion-delay budgets (120.5 ps against
-100 ps, 590.1 ps against 390 ps), which the timing views include. Revision
-B has not yet been laid out on the current RTL. Its last layout (run 20,
-signed off in run 20b) and its views are of the RTL before that rule, and
-must not be integrated with revision A's current views. Release 1.0 (commit
-8e5083c) is of the RTL before the rule, and no release is tagged on the
-current one.
+Both revisions' layouts of the current RTL, with the BIND rule of the
+specification's section 11.2 (commit 3415d5f's RTL), pass sign-off:
+revision A's from run 22 (SIGNOFF PASS, setup +20.4 ps, hold +4.1 ps) and
+revision B's, the ECO on run 22's database, from run 24 (SIGNOFF PASS,
+setup +9.3 ps, hold +4.1 ps). Their views, built from those databases, are
+the ones to integrate. Both miss the specification's core_clk skew and
+insertion-delay budgets (revision A 120.5 ps and 590.1 ps, revision B 123.8
+ps and 599.5 ps, against 100 ps and 390 ps), which the timing views
+include. Release 1.0 (commit 8e5083c) is of the RTL before the rule, and
+no release is tagged on the current one.

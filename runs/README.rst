@@ -39,6 +39,7 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    21B  revision B                sign-off      +24.23    0         +6.20      n/a       0      n/a      17,206      57283f8
    22   BIND mend, rev A          sign-off      +20.44    0         +4.07      0         0      127,028  18,918      3415d5f
    23   packer rates, bench       bench         n/a       n/a       n/a        n/a       n/a    n/a      n/a         3415d5f
+   24B  revision B, BIND mend     sign-off      +9.28     0         +4.06      n/a       0      127,142  18,931      3415d5f
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -113,10 +114,16 @@ placement check and taken on in the same folder on commit f8b1983
 (runs/22_bind_in_flight.rst). Its figures are sign-off's, its DRC count
 the router's, and its cells sign-off's placed count; revision B's steps
 had not finished when the session ended. Run 23 ran the workload test
-under other loads (runs/23_packer_rates.rst). Cells count taps and
-exclude fill. The commit column names the RTL.
+under other loads (runs/23_packer_rates.rst). Run 24 is revision B on run
+22's final database, in the same build folder on commit db4c89b (``make
+signoff-b-build`` and then ``make signoff-b-check``, runs/24_revb_mended.rst):
+there is no revision A row, since revision A's stages and sign-off were
+run 22's. Its slack and area are sign-off's, its DRC count the router's
+own on the touched nets (sign-off's routing and drc passed), and its cells
+the own check's placed count. Cells count taps and exclude fill. The
+commit column names the RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
 (``make signoff SIGNOFF_ARGS=--record``) writes the figures of a full
 sign-off run to it. Its revision A rows are run 22's, and its revision B
-rows run 21's, equal to run 20b's on the RTL before the mend.
+rows run 24's.
