@@ -108,11 +108,25 @@ export POST_CTS_TCL           = $(CWP_FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # CTS_ARGS replaces the flow's own flags, so they are repeated. The tree
-# builder balances the clock gates' branches against the free ones
-# coarsely (277 ps of setup skew in run 04); -balance_levels, tried for
-# it, is obsolete in this OpenROAD (CTS-0132) and did nothing.
+# builder puts the 686 clock gates on a tree of their own. In clusters of
+# up to 16 within 60 um (its own choice is 4 within 84 um), that tree has
+# two levels fewer ahead of the gates: on run 22's placement the latest
+# register arrived at 548.7 ps where the builder's clusters gave 619.9 ps
+# (with clock_balance.tcl's first step in both), and the skew it leaves,
+# 144 ps, is taken down by clock_balance.tcl. -balance_levels is obsolete
+# in this OpenROAD (CTS-0132) and did nothing.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list BUFx12_ASAP7_75t_L
+                                -buf_list BUFx12_ASAP7_75t_L \
+                                -macro_clustering_size 16 -macro_clustering_max_diameter 60
+# clock_balance.tcl, after the tree: gated nets of at most
+# CWP_CLOCK_DIRECT_MAX registers lose their own tree buffers, and branches
+# whose earliest register lies more than CWP_CLOCK_WINDOW_PS before the
+# latest get CWP_CLOCK_DELAY_CELL cells ahead of them. The window is 60 ps
+# against the specification's 100 ps of skew, since extraction moved run
+# 22's skew by 3 ps and its latest register by 31 ps from this estimate.
+export CWP_CLOCK_DIRECT_MAX   = 4
+export CWP_CLOCK_WINDOW_PS    = 60
+export CWP_CLOCK_DELAY_CELL   = BUFx2_ASAP7_75t_L
 # Hold is repaired to 15 ps, the most that extraction took off the global
 # route's hold figure (run 09: +19.4 to +5.2 ps). At 20 ps, 9,925 scan
 # links that meet hold by 15 to 20 ps took a delay cell each (run 11).

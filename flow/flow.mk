@@ -75,7 +75,8 @@ CWP_PLACE_INPUTS     = $(CWP_RESULTS)/2_floorplan.odb $(CWP_RESULTS)/2_floorplan
                        flow/scripts/padding.tcl
 CWP_PLACE_SECTIONS   = Corners and cells|Floorplan|Placement
 CWP_CTS_INPUTS       = $(CWP_RESULTS)/3_place.odb $(CWP_RESULTS)/3_place.sdc flow/cwp.sdc \
-                       flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/spare_cells.tcl \
+                       flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/clock_balance.tcl \
+                       flow/scripts/spare_cells.tcl \
                        flow/scripts/scan_reorder.tcl flow/scripts/scan_trace.tcl flow/scripts/padding.tcl
 CWP_CTS_SECTIONS     = Corners and cells|Placement|Clock tree
 CWP_GRT_INPUTS       = $(CWP_RESULTS)/4_cts.odb $(CWP_RESULTS)/4_cts.sdc \

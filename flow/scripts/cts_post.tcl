@@ -198,6 +198,11 @@ foreach net [$block getNets] {
 }
 
 # ---------------------------------------------------------------
+# Gated registers and early branches (clock_balance.tcl)
+# ---------------------------------------------------------------
+source $::env(CWP_FLOW_DIR)/scripts/clock_balance.tcl
+
+# ---------------------------------------------------------------
 # Scan chains by clock net, ahead of hold repair
 # ---------------------------------------------------------------
 source $::env(CWP_FLOW_DIR)/scripts/scan_reorder.tcl
