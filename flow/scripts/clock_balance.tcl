@@ -48,8 +48,10 @@ proc balance_register {inst} {
 proc balance_gate {inst} {
     string match ICG* [[$inst getMaster] getName]
 }
+# buffers of the tree (the builder's, its repair's and the flow's) and the
+# builder's dummy loads
 proc balance_tree_cell {inst} {
-    regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]
+    expr {[regexp {^BUF} [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]}
 }
 proc balance_input {inst} {
     set input [$inst findITerm A]
