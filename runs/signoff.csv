@@ -5,19 +5,19 @@ cwp,bench_packer_gbps,57.51
 cwp,bench_phy_read_cycles,5
 cwp,bench_window_from_ns,9846
 cwp,bench_window_to_ns,18792
-cwp,cell_area_um2,18918.1
+cwp,cell_area_um2,18419
 cwp,core_area_um2,53543
 cwp,die_area_um2,54252.2
 cwp,excepted_endpoints,326
 cwp,exceptions,14
-cwp,hold_slack_ns,0.004069
+cwp,hold_slack_ns,0.001599
 cwp,max_delays_ns,1.111
 cwp,period_ns,1.111
-cwp,power_mw,129.646
-cwp,setup_slack_ns,0.020444
+cwp,power_mw,128.603
+cwp,setup_slack_ns,0.02148
 cwp,synth_cells,115761
 cwp,timed_endpoints,93730
-cwp,wire_length_um,1.06344e+06
+cwp,wire_length_um,1.0585e+06
 cwp_b,bench_cycles,67956
 cwp_b,bench_decision_loop_cycles,7
 cwp_b,bench_packer_gbps,57.51
