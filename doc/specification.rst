@@ -564,7 +564,9 @@ Each clock is one buffered tree from its port to the clock pins of its
 registers, built after placement from BUFx12_ASAP7_75t_L (LVT). The clock
 gates are nodes of the tree, each with a branch of its own behind it. The
 SRAMs are not sinks while the tree is built, and are then clocked from its
-register leaves (section 14.3).
+register leaves (section 14.3). Once built, the tree is balanced
+(section 14.2): gates with few registers drive them directly, and branches
+that arrive early are delayed.
 
 .. table:: Clock roots and sinks
 
@@ -620,15 +622,36 @@ skew of both trees adds to a crossing beyond that bound, at most 200 ps.
 14.2 Clock gates
 ----------------
 
-Every clock gate (ICGx1_ASAP7_75t_R) drives a branch of its own. A gated
-register is reached through the gate's delay and the buffers behind it, so
-the free branches carry delay buffers that bring them to the same arrival.
+Every clock gate (ICGx1_ASAP7_75t_R) drives a branch of its own, and a
+gated register is reached through the gate's delay and the branch behind it.
+The tree builder puts the gates on a tree of their own, in clusters of up to
+16 gates within 60 um, and the free registers on another, which it brings to
+the gates' arrival with delay buffers. Clusters of 4 within 84 um, the
+builder's own choice, put eight to twelve buffer levels ahead of the gates,
+and the latest register 71 ps later (the tree trials of run 25, on run 22's
+placement, at the tree stage).
+
+The builder gives every gated net a tree of its own, with at least a root
+and a leaf buffer. A gate with at most four registers (the 512 BIND entry
+gates, three registers each) drives them directly instead: those buffers
+and the builder's dummy loads on the gated net are removed.
+
+The tree builder balances the gates' branches coarsely. Once the tree is
+built, each branch whose earliest register arrives more than 60 ps before
+the clock's latest register gets delay cells (BUFx2_ASAP7_75t_L) ahead of it,
+as many as keep all its registers no later than that latest one. The
+branches are taken from the top of the tree down, and the arrivals are timed
+again after each pass. The window is 60 ps against the 100 ps budget because
+the tree is balanced on wires estimated from placement, which differ from the
+extracted ones by a few ps in skew. Nothing in this step makes a register
+later than the latest: the insertion delay is the tree builder's.
+
 Gated and free registers are held to one skew budget, and the check reports
 each group apart. A gate's enable is timed at the gate's clock pin, which the
-clock reaches up to about 230 ps before the gate's registers at SS, so the
-logic that drives an enable has that much less of the period. These enable
-checks are not register skew, although the flow's own skew figure (the worst
-launch and capture pair) includes them.
+clock reaches before the gate's registers, so the logic that drives an
+enable has that much less of the period. These enable checks are not
+register skew, although the flow's own skew figure (the worst launch and
+capture pair) includes them.
 
 14.3 SRAM clock pins
 --------------------

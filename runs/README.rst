@@ -40,6 +40,7 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    22   BIND mend, rev A          sign-off      +20.44    0         +4.07      0         0      127,028  18,918      3415d5f
    23   packer rates, bench       bench         n/a       n/a       n/a        n/a       n/a    n/a      n/a         3415d5f
    24B  revision B, BIND mend     sign-off      +9.28     0         +4.06      n/a       0      127,142  18,931      3415d5f
+   25   tree balanced, rev A      sign-off      +21.48    0         +1.60      0         0      124,064  18,419      3415d5f
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -120,10 +121,16 @@ signoff-b-build`` and then ``make signoff-b-check``, runs/24_revb_mended.rst):
 there is no revision A row, since revision A's stages and sign-off were
 run 22's. Its slack and area are sign-off's, its DRC count the router's
 own on the touched nets (sign-off's routing and drc passed), and its cells
-the own check's placed count. Cells count taps and exclude fill. The
-commit column names the RTL.
+the own check's placed count. Run 25 is ``make signoff CWP_THREADS=12
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` from an empty build folder on
+commit 3ae1322, whose tree stage ran on bb9d234's balancing script, after
+tree trials on run 22's placement (runs/25_clock_balance.rst); its figures
+are sign-off's, its DRC count the router's, and its cells sign-off's
+placed count. Revision B's steps in it had not run when its row was
+written. Cells count taps and exclude fill. The commit column names the
+RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
 (``make signoff SIGNOFF_ARGS=--record``) writes the figures of a full
-sign-off run to it. Its revision A rows are run 22's, and its revision B
+sign-off run to it. Its revision A rows are run 25's, and its revision B
 rows run 24's.
