@@ -273,8 +273,9 @@ revb-cone-equiv-bad: revb-cone-equiv
 # After revision A's (make signoff runs it last): the bench on the patched
 # RTL, its own synthesis and the reference netlist, the layout ECO to the
 # GDS, the proof of the changed registers, every group of sign-off in both
-# modes, and the own checks on revision B's final database. The decision stage has used its
-# slack for the ramp, so its check asks only that the stage meets timing.
+# modes, and beside it the own checks on revision B's final database (log
+# build/own_checks_b.log). The decision stage has used its slack for the
+# ramp, so its check asks only that the stage meets timing.
 REVB_OWN_CHECKS = own-scan-sim own-placed own-mark-slack own-clock-tree
 REVB_PREP_STEPS    = revb-test revb-synth revb-synth-eco
 REVB_SIGNOFF_STEPS = revb-gds revb-equiv revb-cone-equiv-bad
@@ -287,8 +288,9 @@ signoff-b:
 	$(MAKE) --no-print-directory signoff-b-check || status=1; \
 	exit $$status
 
-# Revision B's bench and syntheses, which need little memory: make signoff
-# runs them beside revision A's sign-off
+# Revision B's bench and syntheses, which need little memory and only
+# revision A's synthesised netlist: make signoff runs them beside revision
+# A's floorplan and placement
 signoff-b-prep:
 	status=0; \
 	for step in $(REVB_PREP_STEPS); do \
@@ -314,8 +316,12 @@ signoff-b-build:
 signoff-b-check:
 	status=0; \
 	$(MAKE) --no-print-directory revb-gds revb-synth-eco || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_DIR=build/scan_b SCAN_FINAL_ODB=$(REVB_RESULTS)/6_final.odb \
+	  SCAN_ODB=$(REVB_RESULTS)/6_final.odb SCAN_OWN_CHECKS='$(REVB_OWN_CHECKS)' SCAN_MARK_SLACK_PCT=0 \
+	  > build/own_checks_b.log 2>&1 & own_b=$$!; \
 	signoff run signoff/cwp_b.toml --out build/signoff/cwp_b -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_cwp_b.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	$(MAKE) --no-print-directory own-checks SCAN_DIR=build/scan_b SCAN_FINAL_ODB=$(REVB_RESULTS)/6_final.odb \
-	  SCAN_ODB=$(REVB_RESULTS)/6_final.odb SCAN_OWN_CHECKS='$(REVB_OWN_CHECKS)' SCAN_MARK_SLACK_PCT=0 || status=1; \
+	wait $$own_b || status=1; \
+	sed -n '/^own-scan-sim \(PASS\|FAIL\)$$/,$$p' build/own_checks_b.log; \
+	grep -qx 'OWN CHECKS PASS' build/own_checks_b.log || status=1; \
 	exit $$status

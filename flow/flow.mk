@@ -316,24 +316,37 @@ views-one: $(CWP_VIEWS_ODB) $(CWP_VIEWS_GDS) flow/scripts/views.tcl flow/cwp_vie
 # ---------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------
-# Every group of sign-off in both modes on the final database and GDS,
-# then the project's own checks, then revision B (eco.mk). Revision B's
-# bench and syntheses (signoff-b-prep) run beside revision A's sign-off and
-# own checks, with their log in build/signoff_b_prep.log; its layout ECO
-# and proofs (signoff-b-build, log build/signoff_b_build.log) follow them,
-# since the ECO's first repair round needs about 25 GB: beside revision
-# A's sign-off it was killed for memory in run 20 (and in run 19, with a
-# release run started by hand beside both). Revision B's sign-off and own
-# checks (signoff-b-check) come last. SIGNOFF_ARGS=--record writes the
-# run's figures to runs/signoff.csv.
+# Revision A's layout to the GDS, with the floorplan check's bad case and
+# the placement checks, then every group of sign-off in both modes on the
+# final database and GDS, with the project's own checks beside it (log
+# build/own_checks_a.log, summary printed after the sign-off's; they need
+# a few GB), then revision B (eco.mk).
+#
+# Revision B's bench and syntheses (signoff-b-prep, log
+# build/signoff_b_prep.log) need only revision A's synthesised netlist, so
+# they start once it is made and run beside revision A's floorplan and
+# placement (about an hour; beside its sign-off they were the longest
+# branch). Its layout ECO and proofs (signoff-b-build, log
+# build/signoff_b_build.log) follow revision A's sign-off, since the ECO's
+# first repair round needs about 25 GB: beside revision A's sign-off it was
+# killed for memory in run 20 (and in run 19, with a release run started by
+# hand beside both). Revision B's sign-off and own checks (signoff-b-check)
+# come last. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: test check-floorplan-bad $(CWP_STAMPS)/place.checked $(CWP_RESULTS)/6_final.gds
+signoff: test
 	status=0; \
+	$(MAKE) --no-print-directory $(CWP_RESULTS)/1_2_yosys.v || exit 1; \
 	$(MAKE) --no-print-directory signoff-b-prep > build/signoff_b_prep.log 2>&1 & prep_b=$$!; \
+	$(MAKE) --no-print-directory check-floorplan-bad $(CWP_STAMPS)/place.checked $(CWP_RESULTS)/6_final.gds \
+	  || { wait $$prep_b; echo "signoff: revision A's layout or its checks failed"; exit 1; }; \
+	$(MAKE) --no-print-directory own-checks > build/own_checks_a.log 2>&1 & own_a=$$!; \
 	signoff run signoff/cwp.toml --out build/signoff/cwp -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_cwp.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$own_a || status=1; \
+	sed -n '/^own-scan-sim \(PASS\|FAIL\)$$/,$$p' build/own_checks_a.log; \
+	grep -qx 'OWN CHECKS PASS' build/own_checks_a.log || status=1; \
 	wait $$prep_b || { echo "signoff: revision B's bench or syntheses failed (build/signoff_b_prep.log)"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-b-build > build/signoff_b_build.log 2>&1 \
 	  || { echo "signoff: revision B's build failed (build/signoff_b_build.log)"; status=1; }; \
