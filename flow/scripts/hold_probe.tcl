@@ -11,23 +11,11 @@ load_design 4_cts.odb 4_cts.sdc
 set block [ord::get_db_block]
 
 # Delay cells out
+source $::env(CWP_FLOW_DIR)/scripts/probe_join.tcl
 set removed 0
 foreach inst [$block getInsts] {
     if {![string match HB* [[$inst getMaster] getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set sinks {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            lappend sinks $iterm
-        }
-    }
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    probe_join_across $inst A Y
     incr removed
 }
 puts "hold_probe: $removed delay cells taken out"
