@@ -10,11 +10,11 @@ cwp,core_area_um2,53543
 cwp,die_area_um2,54252.2
 cwp,excepted_endpoints,326
 cwp,exceptions,14
-cwp,hold_slack_ns,0.001599
+cwp,hold_slack_ns,0.001596
 cwp,max_delays_ns,1.111
 cwp,period_ns,1.111
 cwp,power_mw,128.603
-cwp,setup_slack_ns,0.02148
+cwp,setup_slack_ns,0.021482
 cwp,synth_cells,115761
 cwp,timed_endpoints,93730
 cwp,wire_length_um,1.0585e+06
