@@ -325,8 +325,7 @@ views-one: $(CWP_VIEWS_ODB) $(CWP_VIEWS_GDS) flow/scripts/views.tcl flow/cwp_vie
 # Revision B's bench and syntheses (signoff-b-prep, log
 # build/signoff_b_prep.log) need only revision A's synthesised netlist, so
 # they start once it is made and run beside revision A's floorplan and
-# placement (about an hour; beside its sign-off they were the longest
-# branch). Its layout ECO and proofs (signoff-b-build, log
+# placement (ten minutes in run 26). Its layout ECO and proofs (signoff-b-build, log
 # build/signoff_b_build.log) follow revision A's sign-off, since the ECO's
 # first repair round needs about 25 GB: beside revision A's sign-off it was
 # killed for memory in run 20 (and in run 19, with a release run started by
