@@ -146,7 +146,7 @@ views include the position of every pin in the same order (section 9).
 
 The groups below are given with the centre of their first and last pin
 along the edge. West and east pins reach 0.120 um into the die from the edge,
-and north and south pins likewise. The positions are those of run 25's
+and north and south pins likewise. The positions are those of run 26's
 revision A database (build/views/a/cwp_pins.tsv), equal to run 16's, and
 revision B keeps them. They follow from the frozen outline.
 
@@ -301,7 +301,7 @@ The SRAM has a typical view only, and it is used at both corners. Paths into
 and out of the SRAMs are therefore estimates at the slow and fast corners,
 covered by the 10% derate in the block's own timing. Since every port is
 registered at the pin, no arc of the Liberty views passes through an SRAM,
-and the estimate concerns the block's internal slack. On run 25's extracted
+and the estimate concerns the block's internal slack. On run 26's extracted
 layout of revision A, sign-off measured +21.5 ps of setup slack at the slow
 corner and +1.6 ps of hold slack at the fast corner, in both modes.
 
@@ -341,7 +341,7 @@ The differences are listed below.
    =====================  ========================================  =================================================
 
 The decision stage's slack is 32.6% of the core_clk period at the slow corner
-in run 25, against the 30% that the specification asks of revision A. In
+in runs 25 and 26, against the 30% that the specification asks of revision A. In
 revision B the ramp uses it, and the stage meets timing with +9.3 ps (run
 24).
 
@@ -395,13 +395,16 @@ own, and the constraints of each mode afterwards with both corners' SPEF.
 
 Both revisions' layouts of the current RTL, with the BIND rule of the
 specification's section 11.2 (commit 3415d5f's RTL), pass sign-off:
-revision A's from run 25 (SIGNOFF PASS, setup +21.5 ps, hold +1.6 ps) and
+revision A's from run 26 (SIGNOFF PASS, setup +21.5 ps, hold +1.6 ps) and
 revision B's, the ECO on run 22's database, from run 24 (SIGNOFF PASS,
-setup +9.3 ps, hold +4.1 ps). Their views, built from those databases, are
-the ones to integrate. Revision A's clock tree meets the specification's
-core_clk skew budget (85.8 ps against 100 ps) and misses its insertion-delay
-budget (519.5 ps against 390 ps). Revision B's layout keeps run 22's tree,
-with 123.8 ps of skew and 599.5 ps of insertion delay, until it is laid out
-again on run 25's database. The timing views include these figures.
+setup +9.3 ps, hold +4.1 ps). Revision A's views are built from run 26's
+database and are the ones to integrate. Revision A's clock tree meets the
+specification's core_clk skew budget (85.7 ps against 100 ps) and misses
+its insertion-delay budget (519.5 ps against 390 ps). Revision B's layout
+of run 24 keeps run 22's tree, with 123.8 ps of skew and 599.5 ps of
+insertion delay, and its views were in a build folder that is lost with
+its machine; revision B's views are built again (``make views-b``) once it
+is laid out on revision A's current database. The timing views include
+these figures.
 Release 1.0 (commit 8e5083c) is of the RTL before the rule, and no release
 is tagged on the current one.

@@ -41,6 +41,7 @@ corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty) unless stated.
    23   packer rates, bench       bench         n/a       n/a       n/a        n/a       n/a    n/a      n/a         3415d5f
    24B  revision B, BIND mend     sign-off      +9.28     0         +4.06      n/a       0      127,142  18,931      3415d5f
    25   tree balanced, rev A      sign-off      +21.48    0         +1.60      0         0      124,064  18,419      3415d5f
+   26   new machine, rev A        sign-off      +21.48    0         +1.60      0         0      124,064  18,419      3415d5f
    ===  ========================  ============  ========  ========  =========  ========  =====  =======  ==========  =======
 
 Cells and area are standard cells only. Run 01's figures are for PROFILES = 4,
@@ -127,10 +128,15 @@ commit 3ae1322, whose tree stage ran on bb9d234's balancing script, after
 tree trials on run 22's placement (runs/25_clock_balance.rst); its figures
 are sign-off's, its DRC count the router's, and its cells sign-off's
 placed count. Revision B's steps in it had not run when its row was
-written. Cells count taps and exclude fill. The commit column names the
+written. Run 26 is the same command from an empty build folder on another
+machine, on commit e2b243c (make signoff's order changed, no stage input),
+since run 25's folder was lost with its machine
+(runs/26_one_release.rst); its figures are sign-off's, its DRC count the
+router's, and its cells sign-off's placed count. Revision B's steps in it
+were running when its row was written. Cells count taps and exclude fill. The commit column names the
 RTL.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/cwp.toml --record``
 (``make signoff SIGNOFF_ARGS=--record``) writes the figures of a full
-sign-off run to it. Its revision A rows are run 25's, and its revision B
+sign-off run to it. Its revision A rows are run 26's, and its revision B
 rows run 24's.
