@@ -178,10 +178,14 @@ repair there against 3,654, yet it needed 2,342 buffers there against
 So the balancing step's delay cells, not the gate tree's clusters or the
 unbuffered gates, are what takes the hold repair from about 1,700 buffers
 to 4,335 (the table above), and the static count of misses does not show
-why. What was not separated: the scan chains are reordered by clock net
-after the balancing step (``scan_reorder.tcl``), so with the delay cells
-the chains are cut along other nets, and the repair's choice of buffer
-places and counts was not read. The repaired design meets hold (+1.60 ps at
+why. The scan chains are reordered by clock net after the balancing step
+(``scan_reorder.tcl``); one more tree stage with the reorder ahead of the
+balancing (a copy of ``cts_post.tcl`` with the two lines swapped, as
+``POST_CTS_TCL``, two threads) found 3,833 endpoints to repair and
+inserted 4,514 buffers, so the order of the two is not the cause either.
+The probe reads the hold slack that OpenSTA reports for a pin over the
+corners it has; the slack at each corner apart, and the repair's choice of
+buffer places, were not read. The repaired design meets hold (+1.60 ps at
 FF in sign-off); the cost is about 2,600 HB4xp67 cells, 2% of the placed
 cells.
 
