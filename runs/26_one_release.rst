@@ -183,9 +183,11 @@ why. The scan chains are reordered by clock net after the balancing step
 balancing (a copy of ``cts_post.tcl`` with the two lines swapped, as
 ``POST_CTS_TCL``, two threads) found 3,833 endpoints to repair and
 inserted 4,514 buffers, so the order of the two is not the cause either.
-The probe reads the hold slack that OpenSTA reports for a pin over the
-corners it has; the slack at each corner apart, and the repair's choice of
-buffer places, were not read. The repaired design meets hold (+1.60 ps at
+Read at each corner apart, the counted registers' shortfall at FF sums
+to 35,652 ps on run 26's tree and 41,720 ps with its delay cells taken
+out (at SS 23,601 ps and 34,435 ps), so neither corner shows deeper misses
+with the delay cells. The repair's own choice of buffer places and counts
+was not read, and the cause stays open. The repaired design meets hold (+1.60 ps at
 FF in sign-off); the cost is about 2,600 HB4xp67 cells, 2% of the placed
 cells.
 

@@ -16,7 +16,8 @@
 #   gated    behind a clock gate, neither of the above
 #   free     on no clock gate and behind no delay cell
 # and the launch side of each counted input's worst path is grouped the
-# same way.
+# same way. The counted inputs are then timed at each corner of CORNERS
+# apart, with their shortfall there.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
@@ -106,6 +107,14 @@ foreach inst [$block getInsts] {
 set launch_branch [dict create]
 set by_pin [dict create]
 set others 0
+set corner_count [dict create]
+set corner_deficit [dict create]
+proc dict_get_or {dictionary key default} {
+    if {[dict exists $dictionary $key]} {
+        return [dict get $dictionary $key]
+    }
+    return $default
+}
 dict for {name kind} $branch {
     dict set launch_branch [get_full_name [get_cells $name]] $kind
 }
@@ -131,6 +140,16 @@ dict for {name kind} $branch {
     if {$worst_pin eq "" || $worst_pin_slack >= $margin} continue
     incr failing($kind)
     set deficit($kind) [expr {$deficit($kind) + $margin - $worst_pin_slack}]
+    foreach corner $::env(CORNERS) {
+        set corner_path [find_timing_paths -to $worst_pin -path_delay min -corner $corner -group_path_count 1]
+        if {$corner_path eq ""} continue
+        set corner_slack [get_property $corner_path slack]
+        if {$corner_slack < $margin} {
+            dict incr corner_count "$kind $corner"
+            dict set corner_deficit "$kind $corner" \
+                [expr {[dict_get_or $corner_deficit "$kind $corner" 0.0] + $margin - $corner_slack}]
+        }
+    }
     if {$worst_pin_slack < $worst($kind)} {
         set worst($kind) $worst_pin_slack
     }
@@ -165,4 +184,8 @@ foreach kind $kinds {
 }
 dict for {key count} $by_pin {
     puts "hold_cause: capture, launch, pin: $key $count"
+}
+dict for {key count} $corner_count {
+    puts [format "hold_cause: capture, corner: %s %d below the margin, %.0f ps below it in all" \
+              $key $count [dict get $corner_deficit $key]]
 }
