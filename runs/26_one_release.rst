@@ -202,6 +202,34 @@ signoff-b-check``) about 50 minutes more, so the make signoff ends after
 this session's landing. This record was written while the ECO ran;
 revision B's figures in the README are still run 24's, on run 22's tree.
 
+What the ECO step had done by 08:51 (``build/signoff_b_build.log``)::
+
+   ramp_eco: 71 cells added, 0 resized, 0 moved (71 of 400), 227298 fill and 4 dead buffers removed
+   route_touched: 122604 held nets restored, 1258 nets routed, 0 router violations left, 1697 s in all
+   eco_extract: setup -367.77 ps, hold 2.42 ps, setup TNS -1208.2 ps, slew violations 187
+   eco_route: 70 cells added, resized or moved, 0 removed, 145 nets to route again
+   eco_route: 0 router violations left on the touched nets
+   eco_extract: setup 6.03 ps, hold 2.93 ps, setup TNS 0.0 ps, slew violations 1
+   eco_route: 2 cells added, resized or moved, 0 removed, 5 nets to route again
+
+The project's clock check was run by hand on the database after the first
+repair round (``5_2_eco_1.odb``) with the second round's extraction of it
+(``make check-clock-tree CLOCK_ODB=... CLOCK_THREADS=2``, the SPEF and SDC
+copied beside it under the database's name)::
+
+   core_clk  register   22280     434.2     465.7     522.8      88.6        77.2
+   core_clk  gated      10365     442.5     468.8     499.8      57.3        53.2
+   core_clk  free       11915     434.2     463.0     522.8      88.6        77.2
+   clock_tree: cfg_clk skew 37.3 ps (budget 100), insertion delay 311.4 ps (budget 2500)
+   clock_tree: core_clk skew 88.6 ps (budget 100), insertion delay 522.8 ps (budget 390)
+   CLOCK TREE FAIL: core_clk insertion delay 522.8 ps above 390 ps
+
+On this intermediate database revision B's core_clk skew is within the
+100 ps budget and its insertion delay is earlier than the 553.4 ps of
+before the mend. The repair rounds after it add no clock cell, but these
+are not the final database's figures: those come from the own checks in
+make signoff-b-check.
+
 The whole command
 =================
 
