@@ -226,9 +226,9 @@ copied beside it under the database's name)::
 
 On this intermediate database revision B's core_clk skew is within the
 100 ps budget and its insertion delay is earlier than the 553.4 ps of
-before the mend. The repair rounds after it add no clock cell, but these
-are not the final database's figures: those come from the own checks in
-make signoff-b-check.
+before the mend. These are not the final database's figures, since a
+second repair round followed: those come from the own checks in make
+signoff-b-check.
 
 The whole command
 =================
