@@ -195,14 +195,8 @@ Revision B
 ==========
 
 Revision B's layout ECO on run 26's final database (``make
-signoff-b-build``, log ``build/signoff_b_build.log``) started at 07:24,
-after revision A's sign-off and own checks. By run 24's times it takes
-about two hours, and revision B's sign-off and own checks (``make
-signoff-b-check``) about 50 minutes more, so the make signoff ends after
-this session's landing. This record was written while the ECO ran;
-revision B's figures in the README are still run 24's, on run 22's tree.
-
-What the ECO step had done by 08:51 (``build/signoff_b_build.log``)::
+signoff-b-build``, log ``build/signoff_b_build.log``) ran from 07:24 to
+09:25, after revision A's sign-off and own checks::
 
    ramp_eco: 71 cells added, 0 resized, 0 moved (71 of 400), 227298 fill and 4 dead buffers removed
    route_touched: 122604 held nets restored, 1258 nets routed, 0 router violations left, 1697 s in all
@@ -211,31 +205,60 @@ What the ECO step had done by 08:51 (``build/signoff_b_build.log``)::
    eco_route: 0 router violations left on the touched nets
    eco_extract: setup 6.03 ps, hold 2.93 ps, setup TNS 0.0 ps, slew violations 1
    eco_route: 2 cells added, resized or moved, 0 removed, 5 nets to route again
+   eco_extract: setup 10.39 ps, hold 2.89 ps, setup TNS 0.0 ps, slew violations 0
+   eco_rounds: 72 cells added, resized or moved in all rounds
+   revb: 71 cells touched by the ECO, 72 by the repair, 143 of 400
+   RAMP EQUIV PASS: 20 register bits of 5 registers equal revision B's RTL
+   CONE EQUIV PASS
 
-The project's clock check was run by hand on the database after the first
-repair round (``5_2_eco_1.odb``) with the second round's extraction of it
-(``make check-clock-tree CLOCK_ODB=... CLOCK_THREADS=2``, the SPEF and SDC
-copied beside it under the database's name)::
+and the bad case of the cone proof failed as it must. The GDS was
+written at 09:18. Revision B's sign-off (``make signoff-b-check``) began
+at about 09:21 with the own checks beside it (``build/own_checks_b.log``)::
 
-   core_clk  register   22280     434.2     465.7     522.8      88.6        77.2
-   core_clk  gated      10365     442.5     468.8     499.8      57.3        53.2
+   SCAN PASS
+   Vt mix: 124169 cells, LVT 33811, RVT 82949, SLVT 7409 (6.0%)
+   mark_slack: 107 start registers, worst slack 24.1 of a 1111.0 period (2.2%) at u_mark.decision_action[0]$_DFF_P_/D, corner slow
+   core_clk  register   22280     434.2     465.9     522.8      88.6        77.2
+   core_clk  gated      10365     442.5     469.1     501.1      58.6        54.3
    core_clk  free       11915     434.2     463.0     522.8      88.6        77.2
-   clock_tree: cfg_clk skew 37.3 ps (budget 100), insertion delay 311.4 ps (budget 2500)
+   clock_tree: cfg_clk skew 37.0 ps (budget 100), insertion delay 311.2 ps (budget 2500)
    clock_tree: core_clk skew 88.6 ps (budget 100), insertion delay 522.8 ps (budget 390)
    CLOCK TREE FAIL: core_clk insertion delay 522.8 ps above 390 ps
+   own-scan-sim PASS
+   own-placed PASS
+   own-mark-slack PASS
+   own-clock-tree FAIL
+   OWN CHECKS FAIL
 
-On this intermediate database revision B's core_clk skew is within the
-100 ps budget and its insertion delay is earlier than the 553.4 ps of
-before the mend. These are not the final database's figures, since a
-second repair round followed: those come from the own checks in make
-signoff-b-check.
+On revision B's final database the core_clk skew, 88.6 ps, is within the
+100 ps budget, and the insertion delay, 522.8 ps, is earlier than the
+553.4 ps of before the mend; the clock check fails on the 390 ps budget
+alone, as revision A's. (The same figures came from a clock check run by
+hand on the same database at 09:16, and 88.6 ps and 522.8 ps from one on
+the database after the first repair round.)
+
+Sign-off's lvs group failed on this layout::
+
+   FAIL  lvs          6 of 7 items passed, 728 s
+           fail shorts: 1 shorts: _013844_ to ramp_eco__019 to u_sched.g_binding[302].entry_clk
+
+ramp_eco__019 is a new net of the ECO, driven by the spare NAND2
+``spare_028`` at (129.2, 125.8) um; ``_013844_`` is the QN output of
+``u_sched.g_binding[430].entry[0]`` beside it, and the third net is a
+BIND entry gate's clock net, which since run 25 the gate drives directly.
+The router of the ECO reported no violation on its touched nets, so the
+short lies between a touched net and a held one, or in the held wiring
+that the ECO route restores; it was not looked at further in this
+session. Revision B of run 26 is therefore not signed off: its sign-off
+was still running its other groups when this record was written, and its
+verdict cannot be a pass. Revision B's signed-off layout stays run 24's.
 
 The whole command
 =================
 
-From an empty folder the release takes about 7 h 50 min here: revision A
+From an empty folder the release takes about 7 h 55 min here: revision A
 to its GDS 4 h 20 min, its sign-off with the own checks beside it 48 min,
-revision B's layout ECO and proofs about 2 h, its sign-off and own checks
+revision B's layout ECO and proofs 2 h 1 min, its sign-off and own checks
 about 50 min. A working session is 8 hours, and the machine and its build
 folder were replaced between the sessions of runs 25 and 26, so the
 command has not yet finished within one session on the mended RTL. Its
