@@ -246,10 +246,14 @@ ramp_eco__019 is a new net of the ECO, driven by the spare NAND2
 ``spare_028`` at (129.2, 125.8) um; ``_013844_`` is the QN output of
 ``u_sched.g_binding[430].entry[0]`` beside it, and the third net is a
 BIND entry gate's clock net, which since run 25 the gate drives directly.
-The router of the ECO reported no violation on its touched nets, so the
-short lies between a touched net and a held one, or in the held wiring
-that the ECO route restores; it was not looked at further in this
-session. Revision B of run 26 is therefore not signed off: its sign-off
+In sign-off's DEF of the final database (``build/signoff/cwp_b/layout/final.def``)
+ramp_eco__019 has an M3 segment at x = 129.645 um from y = 126.135 to
+126.207 um, with M2 jogs to it, and the clock net has an M3 wire on the
+same track from y = 125.901 to 129.141 um, under its non-default rule
+(CTS_NDR_312, with tapered segments at its pins): the two overlap on M3.
+The router of the ECO reported no violation on its touched nets, so it
+did not see the clock net's wire there; how route_touched.tcl holds a
+net with a non-default rule was not looked at in this session. Revision B of run 26 is therefore not signed off: its sign-off
 was still running its other groups when this record was written, and its
 verdict cannot be a pass. Revision B's signed-off layout stays run 24's.
 
