@@ -251,9 +251,11 @@ ramp_eco__019 has an M3 segment at x = 129.645 um from y = 126.135 to
 126.207 um, with M2 jogs to it, and the clock net has an M3 wire on the
 same track from y = 125.901 to 129.141 um, under its non-default rule
 (CTS_NDR_312, with tapered segments at its pins): the two overlap on M3.
-The router of the ECO reported no violation on its touched nets, so it
-did not see the clock net's wire there; how route_touched.tcl holds a
-net with a non-default rule was not looked at in this session. Revision B of run 26 is therefore not signed off: its sign-off
+The router of the ECO reported no violation on its touched nets.
+route_touched.tcl either held the clock net as special wiring or, since
+its M2 stub lies beside the ECO's cells, released it from a window and had
+it routed again; which of the two happened, and how the router treated the
+net's non-default rule there, was not looked at in this session. Revision B of run 26 is therefore not signed off: its sign-off
 was still running its other groups when this record was written, and its
 verdict cannot be a pass. Revision B's signed-off layout stays run 24's.
 
