@@ -251,11 +251,25 @@ ramp_eco__019 has an M3 segment at x = 129.645 um from y = 126.135 to
 126.207 um, with M2 jogs to it, and the clock net has an M3 wire on the
 same track from y = 125.901 to 129.141 um, under its non-default rule
 (CTS_NDR_312, with tapered segments at its pins): the two overlap on M3.
-The router of the ECO reported no violation on its touched nets.
-route_touched.tcl either held the clock net as special wiring or, since
-its M2 stub lies beside the ECO's cells, released it from a window and had
-it routed again; which of the two happened, and how the router treated the
-net's non-default rule there, was not looked at in this session. Revision B of run 26 is therefore not signed off: its sign-off
+The two nets' wires in the ECO step's databases (read with a short
+OpenROAD script on copies of each) show where it came in:
+
+* after the layout ECO (``5_2_ramp.odb``) and after the first repair round
+  (``5_2_eco_1.odb``) the two nets do not overlap; ramp_eco__019's M3 stub
+  at x = 129.636 to 129.654 um (y = 126.126 to 126.216 um) is already
+  there after the first round;
+* after the second round (``5_2_eco_2.odb``) ramp_eco__019's wire is
+  unchanged, so it was held as special wiring, and the clock net has a
+  new wire, so it was released from a window and routed again: its new M3
+  runs at x = 129.636 to 129.654 um from y = 125.892 to 129.150 um,
+  through the held stub. That round reported ``0 router violations left
+  on the touched nets``.
+
+So the router laid the released clock net, which has a non-default rule,
+across a held special wire without reporting a short. Why it did not see
+the held shape was not looked at in this session; the next layout of
+revision B needs that mended, or a check of shorts between routed and held
+nets after each round. Revision B of run 26 is therefore not signed off: its sign-off
 was still running its other groups when this record was written, and its
 verdict cannot be a pass. Revision B's signed-off layout stays run 24's.
 
