@@ -259,14 +259,17 @@ OpenROAD script on copies of each) show where it came in:
   at x = 129.636 to 129.654 um (y = 126.126 to 126.216 um) is already
   there after the first round;
 * after the second round (``5_2_eco_2.odb``) ramp_eco__019's wire is
-  unchanged, so it was held as special wiring, and the clock net has a
-  new wire, so it was released from a window and routed again: its new M3
+  unchanged shape for shape, as a held net's is (a net routed again from
+  scratch could give the same wire, which was not ruled out), and the
+  clock net has a new wire, so it was released from a window and routed
+  again: its new M3
   runs at x = 129.636 to 129.654 um from y = 125.892 to 129.150 um,
   through the held stub. That round reported ``0 router violations left
   on the touched nets``.
 
 So the router laid the released clock net, which has a non-default rule,
-across a held special wire without reporting a short. Why it did not see
+across ramp_eco__019's wire, held or routed in the same round, without
+reporting a short. Why it did not see
 the held shape was not looked at in this session; the next layout of
 revision B needs that mended, or a check of shorts between routed and held
 nets after each round. Revision B of run 26 is therefore not signed off: its sign-off
